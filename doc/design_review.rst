@@ -1,0 +1,139 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in
+it, working concrete cases through it. A second reading of the plan
+against the requirements added cases 14 to 18. Each row gives the failing
+case, its severity, the fix and the test or run that covers it. A run
+named here is a testbench run (``+test=NAME``) or a flow run recorded in
+``runs/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 10 28 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - Dedup state for two leaves while three are inside: a beat-3 probe of
+       leaf n, delayed three cycles in a bank queue, reads the code table
+       after leaf n+2 has overwritten it, and the merge differs.
+     - High, wrong block
+     - Four leaf contexts; every probe carries its context, freed only
+       after the leaf's last exact compare.
+     - Runs ``dedup`` and ``workload`` against the model.
+   * - 2
+     - Four-entry bank queues lose the rate when positions repeat, because
+       copies of a position share a bank (4.05 to 4.36 cycles a leaf).
+     - High, throughput
+     - Eight-entry queues; the higher lane of a same-beat pair on one entry
+       makes no bank access.
+     - Run ``workload`` prints ``FIGURE cycles_per_leaf``, at most 4.0.
+   * - 3
+     - The probe took seven cycles with a flip-flop before every macro
+       input and after every read, against the limit of six.
+     - High, latency
+     - Signature compare, code-table read and code compare in one stage.
+     - RTL assertion on issue-to-slot latency; placed timing of that stage.
+   * - 4
+     - Clocking the macros 50 ps late needs 108 ps of data delay at their
+       inputs at FF, some 4,000 to 8,000 hold cells.
+     - High, hold and area
+     - Clock the macros about 50 ps early.
+     - Routed hold at FF in both modes, with the hold-cell count.
+   * - 5
+     - A commit in mid-traffic hangs both streams: each stops at its own
+       next leaf boundary, and the vertex stream's last leaf never gets
+       its triangles.
+     - High, hang
+     - Stop both streams after the leaf the vertex stream is in.
+     - Run ``commits``, commits at every cycle offset of a leaf.
+   * - 6
+     - A core reset's shadow copy is not qualified and can tear; a ring
+       reset alone flips the toggle and pushes the reset configuration
+       into the core.
+     - High, configuration
+     - Load the toggle after reset, wait, copy, copy again if it moved;
+       mask the toggle during a ring reset and reload it on release.
+     - Run ``resets``.
+   * - 7
+     - Registers behind a clock gate whose enable comes from their own
+       state miss the synchronous reset, so ``blk_valid`` can stay high or
+       unknown.
+     - High, undefined after reset
+     - Every gate's enable includes its domain's synchronized reset.
+     - Four-state reset check; run ``scan`` (reset after shift).
+   * - 8
+     - The macro rows did not fit the arms, and the outline was sized to
+       exactly 62% of the synthesized area with no room for growth.
+     - High, outline
+     - Back-to-back macro pairs; the outline sized from the expected
+       routed area.
+     - Floorplan check at placement; utilization at placement and
+       routing.
+   * - 9
+     - The vertex store met the writer's macros at the notch line, leaving
+       the south arm joined to the rest only through a pin channel.
+     - Medium, congestion
+     - The vertex store ends at least 20 um west of the notch line.
+     - Placed density map and congestion picture.
+   * - 10
+     - The strip former read a leaf's four words in one cycle from the
+       four macros while one of them was being written.
+     - High, corrupt or slow
+     - Read one word a cycle from a macro that is not being written.
+     - RTL assertion; run ``workload``.
+   * - 11
+     - An edge matrix cannot tell which edge two triangles share: T0
+       (0,1,2), T1 (2,1,3), T2 (1,3,4) decodes T2 as (2,3,4).
+     - High, geometry
+     - Neighbours kept per edge of each triangle.
+     - Run ``edges``; the model decodes every block it writes.
+   * - 12
+     - The lane-count rule could pick three lanes (5.33 cycles a leaf) or
+       five (a lane that is never fed).
+     - Medium, throughput or padding
+     - ``LANES`` fixed at four; a count off the plan corrects the planned
+       size.
+     - First-synthesis run record with the count per unit.
+   * - 13
+     - The stage budget left out clock to output and setup.
+     - Low, figure
+     - About 715 ps of logic a stage.
+     - Placed timing at SS within 5% of the period.
+   * - 14
+     - A flat leaf (zero extent on one axis, reciprocal 0 or infinity) was
+       rejected as malformed, losing every floor and wall leaf.
+     - High, lost geometry
+     - A reciprocal of zero or +infinity marks a flat axis, coded 0.
+     - Run ``edges`` (flat leaves on each axis); model self-tests.
+   * - 15
+     - Round to nearest even decodes a vertex shared by two leaves of one
+       grid differently (2.5 against minima 0 and 1).
+     - High, cracks
+     - Truncate the subtraction and round half up at the integer point;
+       the producer keeps box minima on a common power-of-two grid.
+     - Run ``edges`` (shared vertices); model self-tests.
+   * - 16
+     - A core reset that ends before the ring's copies a shadow that is
+       not yet reset, and never copies again.
+     - High, configuration
+     - The post-reset copy waits until the ring is out of reset, and
+       restarts if the ring's reset returns.
+     - Run ``resets`` (core reset released before the ring's).
+   * - 17
+     - A median split separates strip neighbours, but a block that kept
+       the leaf's continuation flags decodes a triangle against the wrong
+       edge.
+     - High, geometry
+     - Continuation is recomputed within each block.
+     - Runs ``splits`` and ``edges``; the model decodes every block.
+   * - 18
+     - A table of the lowest neighbour per edge cannot give the lowest
+       unused one when three triangles share an edge.
+     - Medium, compression and model mismatch
+     - A 12-bit neighbour mask per edge.
+     - Run ``edges`` (three triangles on one edge).

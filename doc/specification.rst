@@ -1,0 +1,407 @@
+Lytham-TPK specification
+========================
+
+Lytham-TPK is the compressed-leaf triangle packer of a GPU's BVH build
+engine. It takes each leaf of a BVH build (up to 16 vertices and 12
+triangles, with the leaf's bounding box) and packs it into one or more
+128-byte compressed blocks. Vertices are quantized to 16 bits per axis
+inside the leaf's box, equal codes are merged, triangles are ordered into
+edge-sharing strips, and vertices are stored as deltas from an anchor at a
+per-axis bit width. A leaf that does not fit is split at the median of its
+longest axis and both halves are packed again. The GPU carries 16 copies,
+one per graphics cluster, chained on one configuration ring.
+
+The block is one flat level, ``lytham_tpk``, in ASAP7 on RVT and LVT cells
+only, at 1.1 GHz. What is seen at the ports, including every bit of the
+block format, is in the interface document (Lytham-TPK interface). This
+document describes how the block is built and why.
+
+Data flow
+---------
+
+The design point is one leaf every four cycles: four vertex beats and four
+triangle beats per leaf, and one vertex per quantizer lane per cycle with
+four lanes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Instance
+     - Job
+     - Macros
+     - Latency (cycles)
+   * - Leaf input
+     - ``u_leaf_input``
+     - skid buffers, leaf assembly, header capture, id to record slot lookup, malformed-leaf checks
+     - none
+     - 3
+   * - Quantizer lanes
+     - ``g_lane[0..3].u_lane``
+     - binary32 subtract of the box minimum, multiply by the reciprocal, round and saturate, per axis
+     - none
+     - 6
+   * - Vertex dedup
+     - ``u_dedup``
+     - hash, lane-to-bank crossbar, eight bank queues, exact confirm, canonical slots
+     - 8 x 256x64
+     - 6 without conflicts
+   * - Strip former
+     - ``u_strip``
+     - triangle staging, neighbour masks, strip walk
+     - 4 x 256x64
+     - about 16
+   * - Packer and fit loop
+     - ``u_packer``
+     - working set, anchor and widths, fit test, median split, block assembly
+     - 4 x 256x128
+     - 8, and 6 per split level
+   * - Block writer
+     - ``u_writer``
+     - block FIFO, two 512-bit beats per block
+     - 4 x 256x128
+     - 3
+   * - Configuration ring
+     - ``u_ring``, ``u_cfg``
+     - byte ring on ``ring_clk``, shadow, crossing into the core
+     - none
+     -
+
+Leaves flow from the leaf input through the lanes and the dedup, then to
+the strip former and the packer, then to the writer. The quantizer comes
+before the dedup because equal 16-bit codes decode identically, so merging
+on the code is exact, and the crossbar really is lane to bank. Triangles
+go from the leaf input straight to the strip former and wait there for
+their leaf's canonical slots.
+
+There is no global stall. Every unit boundary is valid/ready with a
+registered ready and a two-entry skid buffer, so no enable fans out across
+the L in one cycle. Each leaf carries an 8-bit sequence number from the
+leaf input onward, which pairs a leaf's vertex side with its triangle side
+in the strip former and addresses its codes in the packer's vertex store.
+
+Units
+-----
+
+Leaf input
+~~~~~~~~~~
+
+The vertex and triangle streams are registered at the pins and kept
+independent. The box header is captured with a leaf's first vertex beat.
+Vertex beats go on to the lanes as they come, at most four per leaf (the
+fourth always carries the leaf's end, and further beats are dropped and
+flag the leaf). The leaf's ids are kept in one of two id tables, so the
+vertex stream can run one leaf ahead of the triangle stream, which is
+its normal state because a triangle's ids can only be looked up once its
+leaf's last vertex beat has arrived. Each triangle beat makes nine
+lookups among 16 records and passes the triangles on as 4-bit record
+slots, three triangles of 20 bits in one 64-bit word. The malformed-leaf
+checks of the interface document are made here and travel with the
+leaf's last triangle beat.
+
+Quantizer lanes
+~~~~~~~~~~~~~~~
+
+Each lane computes three axis codes in six stages: the binary32 subtract
+rounded toward zero in two, the 24 x 24 significand product in two, round
+and saturate in one, and an output register. The product is a Dadda tree
+(the reference document on the Dadda multiplier, sections "Description"
+and "Algorithm example"), reducing column heights through 19, 13, 9, 6, 4,
+3 and 2 before one carry-propagate adder. Rounding adds one half at the
+integer point of the exact product and truncates, after a subtraction
+that was itself truncated. This makes the code shift-invariant, which is
+what lets neighbouring leaves on a common grid decode shared vertices
+identically (the interface document, section "Quantization"). Round to
+nearest even would not: with reciprocal 1.0 and box minima 0 and 1, a
+vertex at 2.5 would round to 2 in one leaf and to 1.5 rounded to 2 in the
+other, decoding as 2 and 3. The result is a pure function of the
+coordinate, the minimum and the reciprocal, so equal positions always
+give equal codes and the halves of a split reuse the leaf's codes.
+
+``LANES`` is a package parameter and is 4. Fewer than four lanes cannot
+sustain a leaf every four cycles (three give 5.33 cycles a leaf), and a
+fifth or sixth lane would never be fed, because a beat carries four
+records. The lanes run in lockstep without stalls inside; a small output
+FIFO per lane and a credit count keep ``in_ready`` registered.
+
+Vertex dedup
+~~~~~~~~~~~~
+
+Each vertex is hashed from its 48-bit code and the seed to a bank (3
+bits), an index (8 bits) and a 36-bit signature. A bank entry holds the
+signature, the vertex's global id and its local index. A per-leaf address
+filter in flip-flops (the 11-bit address of every entry that the leaf
+wrote) decides whether a probe reads or writes, so a probe makes at most
+one bank access. An untouched entry is written and the vertex keeps its
+own slot. A touched entry is read, and a signature match is confirmed
+against the 48-bit code of the named slot in a per-leaf code table in
+flip-flops. Any mismatch leaves the vertex its own slot, which loses
+compression but never merges two codes.
+
+Two vertices of one beat on the same entry are ordered by lane: the lowest
+makes the one bank access and the others compare against it or against
+its read data. Bank queues of eight entries, strictly in order per bank,
+hold conflicting requests, so a read always sees every earlier write to
+its entry. Copies of a position always land in one bank, so the queues are
+sized for repeats rather than for uniform hashing. Four leaf contexts
+hold the filter, code table and slot assembly; every probe carries its
+2-bit context, and a context is freed only after its leaf's last probe has
+passed the exact compare, so a late read never meets a younger leaf's
+codes. The probe takes six cycles without conflicts: hash; filter and
+crossbar into the flip-flops at the bank; SRAM access; read data
+captured; signature compare, code-table read and 48-bit compare; canonical
+slot out. An assertion in the RTL checks that bound.
+
+Strip former
+~~~~~~~~~~~~
+
+Each triangle word is written to staging macro (beat count mod 4), so one
+macro is written in every cycle of a busy stream. A leaf's words are read
+back one per cycle from a macro that is not being written in that cycle,
+which an assertion checks. With the leaf's canonical slots, a 12-bit
+neighbour mask is built for each edge of each triangle, and strips are
+walked greedily: the lowest unused neighbour across the strip's last
+edge, else a new strip at the lowest unused triangle. A mask rather than
+a single lowest neighbour is needed, because three triangles can share
+one edge once positions merge (the interface document gives the case). A
+walk takes up to 12 steps, so three walkers work on successive leaves.
+
+Packer and fit loop
+~~~~~~~~~~~~~~~~~~~
+
+The packer reads each leaf's 16 codes once into a working set and never
+rereads the macros, even after splits. For a block (a subset of the
+leaf's triangles in strip order, held as a 12-bit mask) it finds the used
+vertices, the anchor, the signed deltas and the per-axis width, encodes
+the triangles with continuation recomputed inside the block, and places
+the vertices four per cycle. The fill accumulate and the compare against
+the block's 1024 bits close in one cycle, since the next group's bit
+offset depends on them. On overflow the longest axis is found, the
+triangles are keyed by the sum of their codes on it, the median splits
+them in two cycles, and both halves go back into the fit loop, left
+first, with the right halves waiting on a small stack. The split depth
+bounds median splits. Below it a half that still overflows is split by
+strip order, so every leaf terminates, since one triangle always fits
+(109 + 20 + 2 x 51 = 231 bits).
+
+Continuation is recomputed for each block because a split can separate a
+triangle from the one it followed in the leaf's strip: a block that kept
+the leaf's continuation flags would decode the triangle against the
+wrong edge.
+
+Block writer
+~~~~~~~~~~~~
+
+A FIFO of blocks in four 256x128 macros. A block is eight words, written
+in two cycles and read as two beats of four words, under a fixed
+four-cycle schedule at one block per leaf slot. ``blk_last`` marks the
+second beat.
+
+Configuration ring
+~~~~~~~~~~~~~~~~~~
+
+``u_ring`` holds six byte registers, the shadow and a commit toggle on
+``ring_clk``. The toggle crosses into ``core_clk`` through a two-flop
+synchronizer, and ``u_cfg`` copies the shadow when the synchronized toggle
+moves (a qualified crossing: the shadow has been stable for at least two
+core cycles by then, and stays so for two ring cycles). The copy is
+applied at the next leaf boundary after the pipeline drains, with the
+input streams stopped after the leaf that the vertex stream is in, so
+that both streams stop after the same leaf and the pipeline can drain.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Source port
+     - func
+     - shift
+   * - ``core_clk``
+     - ``core_clk``
+     - 0.909 ns
+     - 10 ns
+   * - ``ring_clk``
+     - ``ring_clk``
+     - 10 ns, asynchronous to ``core_clk``
+     - 10 ns
+
+Timing is signed off at SS 0.63 V 100 C for setup and at SS and FF for
+hold, with 27 ps setup and 8 ps hold uncertainty and 5% OCV. The modes are
+``func`` (``scan_en`` = 0) and ``shift`` (``scan_en`` = 1).
+
+Both resets are active low and asynchronous at the pins. Each is taken
+through a two-flop synchronizer in its own clock domain and one more
+register per unit, and every other flip-flop resets synchronously,
+because ASAP7's scan flops have no asynchronous reset. The minimum
+lengths allow for the synchronizer (2 cycles), the tree (1), one cycle
+for the synchronous reset to act behind a clock gate that the reset
+itself opens, and the crossing that the reset must clear. A core reset
+must also outlast the ring's synchronizer as seen from the core, so that
+``u_cfg`` sees a consistent toggle. 16 core cycles (14.5 ns) and 8 ring
+cycles (80 ns) cover these with a margin of about two.
+
+After a core reset ``u_cfg`` holds the readies low until the ring is out
+of reset (seen through the synchronizer of ``ring_rst_n``'s own
+synchronized copy), then waits for the toggle synchronizer to settle,
+loads the toggle, copies the shadow and copies again if the toggle moved
+meanwhile. If the ring's reset comes back before the copy is done, the
+wait starts again. Without this, a core reset that ended before the
+ring's would copy a shadow that was not yet reset. A ring reset alone
+clears the ring's bytes, shadow and toggle; the core masks the toggle
+while its copy of the ring's reset is asserted and reloads it on release,
+so the configuration in use does not change.
+
+Full scan: every flip-flop is a scan flop (SDFH, whose QN output makes
+chains invert), stitched by location into 16 chains after global
+placement. Chains do not mix clocks, so ``ring_clk`` flops have a chain of
+their own, and no chain ends on a synchronizer's first stage. Clock gates
+(``tpk_clock_gate`` on the kit's ICG cell) gate each lane, each bank queue,
+the packer's stages and the writer, with their test enable on
+``scan_en``. Each gate's enable includes its domain's synchronized reset,
+because a synchronous reset must reach the valid, count and pointer
+flip-flops behind a closed gate at power-up and after scan shift.
+
+Timing budget
+-------------
+
+The period is 909 ps. Less 27 ps of uncertainty, about 45 ps of the 5%
+derate, about 100 ps of clock to output at SS and about 20 ps of setup,
+some 715 ps of a stage is logic, or 14 to 18 gates. Inputs arrive 410 ps
+into the cycle and are registered at once; outputs leave from flip-flops
+through one buffer and are due 455 ps before the next edge. A macro read
+uses 240 ps (218 ps derated by 10%) plus the wire to its capture
+flip-flop. The multiplier takes two stages, the subtract two, round and
+saturate one. The fit loop is an 11-bit add and compare in one cycle. The
+median of 12 keys takes two cycles. Placed timing at the slow corner,
+with scan flops, clock gates, OCV and uncertainty in, must be within 5%
+of the period before routing starts.
+
+Memories
+--------
+
+All memories are the kit's single-port fakeram macros behind the wrappers
+``tpk_sram_256x64`` and ``tpk_sram_256x128``. Read data is registered in
+the macro; every macro input comes from a flip-flop next to the macro,
+and every read is captured by a flip-flop before any logic.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Macro
+     - Count
+     - Word
+     - Accesses per four-cycle leaf slot, per macro
+   * - Dedup banks
+     - fakeram_256x64
+     - 8
+     - one entry
+     - 2 on average; repeats of a position share a bank
+   * - Strip former staging
+     - fakeram_256x64
+     - 4
+     - three triangles
+     - 1 write, 1 read
+   * - Packer vertex store
+     - fakeram_256x128
+     - 4
+     - two codes
+     - 2 writes, 2 reads
+   * - Block writer staging
+     - fakeram_256x128
+     - 4
+     - a quarter beat
+     - 2 writes, 2 reads
+
+The vertex store and the block writer run at full use under a fixed
+schedule, so splits and output back-pressure cost throughput, which the
+interface allows.
+
+Floorplan
+---------
+
+The outline is an L. With x east and y north, the notch (x > 0.6 W,
+y > 0.55 H) belongs to the neighbouring ray-box test unit. It gets
+placement and routing blockages on every layer and no pins.
+
+The outline is sized from the expected routed cell area, not the
+synthesized one, because it is fixed at RTL freeze while scan, the clock
+tree, hold and timing repair add 8 to 24% after synthesis. The free area
+of the L after macros and halos is sized for 62% utilization at routing.
+The macros take 19,660 um² (12 of 16.72 x 42.0 um and 8 of 16.72 x 84.0
+um). The derivation from the first synthesis is in the run records and
+in ``flow/outline.tcl``.
+
+Macros stand upright with their M4 pins on the long west edge. They go in
+back-to-back pairs, R0 beside MY, so that the pin sides of neighbouring
+pairs share one channel of about 12 um, with 8 um channels at a row's ends
+and 2 um between backs. A row of three pairs of 256x64 is then about
+146 um wide, and two pairs of 256x128 about 99 um.
+
+* North band of the west arm: two rows of three pairs of 256x64, the
+  strip former staging at the west end and the dedup banks east of it.
+  The ring pins enter through the channel at the row's west end.
+* South edge of the west arm: the packer vertex store, two pairs of
+  256x128, ending at least 20 um west of the notch line, so that a
+  corridor of cells joins the west arm to the south arm.
+* South arm, under the notch: the block writer staging, two pairs of
+  256x128. The packer and writer logic fill the south arm below them,
+  beside the corridor, with the ``blk_`` pins on the south edge.
+
+Logic follows the data: the leaf input along the west edge under the
+north band, the lanes across the middle of the west arm, the crossbar
+between the lanes' east ends and the dedup array, the strip former's
+logic under its macros, and the packer in the corridor and the south
+arm. Keeping the dedup array in the west arm keeps the crossbar out of
+the inner corner, where only the packer's traffic crosses.
+
+Pins are on M4 and M6 on the west edge and on M5 and M7 on the north and
+south edges, at least four tracks apart. Signals route on M1 to M7. The
+power grid has rails on M1 and M2, straps on M5 and M6 (over the macros
+too, meeting their M4 supply pins), and a mesh on M8 and M9 that brings
+the supply in; M8 and M9 carry no signals. Static drop is limited to 3%
+per rail, with the macros at 3 mW (256x64) and 5 mW (256x128).
+
+The clock enters at the middle of the west edge. The tree is built on the
+register tree with the macros' clock pins hung on it after the
+registers, and the macros are clocked about 50 ps before the flip-flops
+that drive their inputs. Their 50 ps hold requirement is then met by the
+flip-flops' own clock to output without delay cells, and every read gains
+the same 50 ps.
+
+Size
+----
+
+The planned size is about 82,000 placed instances at ``LANES`` = 4, of
+which the lanes were estimated at about 58,000. The first synthesis
+decides; its count per unit is recorded in the run records, and this
+section is corrected to it rather than the function cut or padded.
+
+Verification
+------------
+
+The interface document and the reference model (``model/``) come first.
+The self-checking testbench is written from the interface document
+alone, by a different author than the RTL, and checks every block
+against blocks that the model wrote into ``tests/cases/``; the model also
+decodes every block it writes back to the leaf's triangles. Its runs:
+
+* a sustained no-split workload with repeated positions, which prints
+  ``FIGURE cycles_per_leaf`` and gives the activity for power;
+* splits at every depth and the order fallback;
+* dedup hazards: same beat, back to back, hash collisions, bank
+  conflicts of all four lanes;
+* malformed leaves, and edge cases of the quantizer and the strip walk;
+* back-pressure on every port;
+* configuration commits in mid-traffic and back to back;
+* each reset alone in mid-traffic, both together, at the minimum length,
+  in each cycle of the commit crossing, with an access in the first
+  cycle after each reset;
+* a short run after scan shift.
+
+Assertions in the RTL cover the probe latency and the strip former's
+staging schedule. A four-state simulation checks that no control output
+is unknown after reset.
