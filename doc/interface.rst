@@ -285,7 +285,8 @@ a canonical slot. The merge is decided by a hash table whose outcome
 depends only on the leaf's records, their codes and the configured seed.
 Records are taken in slot order. For the code *c* and the seed *s*:
 
-* *a* = *c* XOR {*s*\ [15:0], *s*\ [31:0]} (48 bits)
+* *m* = {*s*\ [15:0], *s*\ [31:0]} (48 bits)
+* *a* = *c* XOR *m* XOR ((*c* >> 1) AND *m*), with a logical shift
 * address = *a*\ [10:0] XOR *a*\ [21:11] XOR *a*\ [32:22] XOR *a*\ [43:33] XOR *a*\ [47:44]
 * signature = *a*\ [47:12]
 
@@ -299,7 +300,10 @@ The table starts empty for each leaf. For each valid record in slot order:
   writes nothing.
 
 Two different codes can share address and signature (the codes 0 and
-0x000000000801 do with seed 0); the code compare keeps them apart. Two
+0x000000000801 do with seed 0); the code compare keeps them apart. The
+mix with *m* is one to one for every seed, and because it folds in the
+neighbouring code bit where *m* has a one, the seed changes which codes
+share an entry, not only where they land. Two
 different codes on one address lose their merge with any later copy of
 the second code, which costs compression and never correctness.
 
@@ -506,12 +510,18 @@ Resets
      - the ring's bytes, shadow and commit toggle
      - the configuration the core is using, and all core state
 
-Both clocks must run during a reset. While ``core_rst_n`` is low, and for
-up to 30 ``core_clk`` cycles after it rises, ``vtx_ready``, ``tri_ready`` and
-``blk_valid`` are low. After a core reset the core waits until the ring is
-out of reset, then takes a copy of the shadow, checks that no commit
-crossed meanwhile (and copies again if one did), and only then raises
-its readies. A core reset alone therefore comes back with the last
+Both clocks must run during a reset. A reset pin is taken through a
+synchronizer, so the block enters reset four cycles of its clock after
+the pin falls and leaves it four cycles after the pin rises; it behaves
+normally until then. From four ``core_clk`` cycles after ``core_rst_n``
+falls, ``vtx_ready``, ``tri_ready`` and ``blk_valid`` are low, and they
+stay low after it rises until the core has copied its configuration.
+After a core reset the core waits until the ring is out of reset, waits
+17 cycles more so that a ring reset whose pin fell with the core's has
+surely reached it, takes a copy of the shadow, checks that no commit
+crossed meanwhile (and copies again if one did), and only then raises its
+readies. They rise within 80 ``core_clk`` cycles after the later of the
+two reset pins rises. A core reset alone therefore comes back with the last
 committed configuration; with the ring reset too, with the reset values.
 While ``ring_rst_n`` is low ``ring_in_shift`` and ``ring_in_commit`` are
 ignored and ``ring_out_shift`` and ``ring_out_commit`` are low. A ring
