@@ -65,8 +65,20 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
-    ]
+      "+test=workload",
+      "+test=splits",
+      "+test=dedup",
+      "+test=malformed",
+      "+test=edges",
+      "+test=backpressure +seed=1",
+      "+test=backpressure +seed=2",
+      "+test=commits",
+      "+test=commits +seed=2",
+      "+test=resets",
+      "+test=resets +seed=2",
+      "+test=scan"
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/specification.rst",
   "model": "model/tpk_model.py",

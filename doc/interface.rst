@@ -517,8 +517,8 @@ normally until then. From four ``core_clk`` cycles after ``core_rst_n``
 falls, ``vtx_ready``, ``tri_ready`` and ``blk_valid`` are low, and they
 stay low after it rises until the core has copied its configuration.
 After a core reset the core waits until the ring is out of reset, waits
-17 cycles more so that a ring reset whose pin fell with the core's has
-surely reached it, takes a copy of the shadow, checks that no commit
+40 cycles more so that a ring reset whose pin fell before the core's
+rose has surely reached it (such resets count as together), takes a copy of the shadow, checks that no commit
 crossed meanwhile (and copies again if one did), and only then raises its
 readies. They rise within 80 ``core_clk`` cycles after the later of the
 two reset pins rises. A core reset alone therefore comes back with the last

@@ -17,13 +17,13 @@ module tpk_cfg
   output cfg_t cfg
 );
 
-  // A ring reset whose pin falls together with ours reaches us up to three
+  // A ring reset pin that falls before ours rises reaches us up to three
   // ring cycles and our synchronizer later (36 core cycles), while our own
-  // reset can end 19 cycles after the pins. The first copy therefore waits
-  // 17 cycles, well past the synchronizer latency, so that such a ring reset
-  // still restarts the wait and the core comes back with the reset values.
-  // The readies are back about 27 cycles after the core reset pin rises.
-  localparam int SETTLE_CYCLES = 17;
+  // reset ends four cycles after our pin rises. The first copy therefore
+  // waits 40 cycles, so that any ring reset that overlapped ours still
+  // restarts the wait and the core comes back with the reset values. The
+  // readies are back about 50 cycles after the core reset pin rises.
+  localparam int SETTLE_CYCLES = 40;
   localparam int RECHECK_CYCLES = 3;
 
   typedef enum logic [2:0] {
@@ -51,7 +51,7 @@ module tpk_cfg
   );
 
   state_t state_q;
-  logic [4:0] count_q;
+  logic [5:0] count_q;
   logic seen_q;
   logic quiet_q;
   logic hold_q;
@@ -103,7 +103,7 @@ module tpk_cfg
         WAIT_RING: begin
           if (!ring_rst_sync) begin
             state_q <= SETTLE;
-            count_q <= 5'(SETTLE_CYCLES - 1);
+            count_q <= 6'(SETTLE_CYCLES - 1);
           end
         end
 
@@ -112,9 +112,9 @@ module tpk_cfg
             state_q <= WAIT_RING;
           end else if (count_q == 0) begin
             state_q <= RECHECK;
-            count_q <= 5'(RECHECK_CYCLES - 1);
+            count_q <= 6'(RECHECK_CYCLES - 1);
           end else begin
-            count_q <= count_q - 5'd1;
+            count_q <= count_q - 6'd1;
           end
         end
 
@@ -124,7 +124,7 @@ module tpk_cfg
           end else if (count_q == 0) begin
             state_q <= APPLY;
           end else begin
-            count_q <= count_q - 5'd1;
+            count_q <= count_q - 6'd1;
           end
         end
 

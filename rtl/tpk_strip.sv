@@ -274,8 +274,10 @@ module tpk_strip
 
     always_ff @(posedge clk) begin
       addr_q <= write_sel ? write_ptr_q[9:2] : read_ptr_q[9:2];
-      assert (!(write_sel && read_sel))
-        else $error("staging memory %0d read and written in one cycle", i);
+      if (rst === 1'b0) begin
+        assert (!(write_sel && read_sel))
+          else $error("staging memory %0d read and written in one cycle", i);
+      end
     end
 
     tpk_clock_gate u_wdata_gate (

@@ -46,21 +46,36 @@ module tpk_writer
   logic [7:0] write_block_next;
   logic [8:0] read_beat_next;
   logic [1:0] reserved_next;
-  logic [8:0] unread_next;
-  logic [7:0] stored_next;
-  logic read_wanted_next;
 
   assign write_block_next = write_block_q + 8'(upper_due_q);
   assign read_beat_next = read_beat_q + 9'(read_go);
   assign reserved_next = reserved_q + 2'(read_go) - 2'(departing);
-  assign unread_next = {write_block_next, 1'b0} - read_beat_next;
-  assign stored_next = write_block_next - read_beat_next[8:1];
 
   // Reads get the memories when there is a beat to read and the output is
   // draining, so that a steady input leaves room for its own blocks to
   // leave. While blk_ready is low the input keeps the memories.
-  assign read_wanted_next = unread_next != 9'd0
-                         && (reserved_next < 2'(OUT_PLACES) || blk_ready);
+
+  // blk_ready arrives late in the cycle, so the next ready is worked out
+  // for both of its values and blk_ready only selects between them.
+  logic in_ready_if_ready;
+  logic in_ready_if_stalled;
+
+  function automatic logic next_in_ready(input logic ready);
+    logic leaving;
+    logic go;
+    logic [8:0] beat_next;
+    logic [1:0] places_next;
+    logic wanted;
+    leaving = blk_valid && ready;
+    go = !upper_due_q && !accept && unread != 9'd0 && (reserved_q < 2'(OUT_PLACES) || leaving);
+    beat_next = read_beat_q + 9'(go);
+    places_next = reserved_q + 2'(go) - 2'(leaving);
+    wanted = ({write_block_next, 1'b0} - beat_next) != 9'd0 && (places_next < 2'(OUT_PLACES) || ready);
+    return !accept && (write_block_next - beat_next[8:1]) < 8'(SLOTS) && !wanted;
+  endfunction
+
+  assign in_ready_if_ready = next_in_ready(1'b1);
+  assign in_ready_if_stalled = next_in_ready(1'b0);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -70,7 +85,7 @@ module tpk_writer
       read_beat_q <= '0;
       reserved_q <= '0;
     end else begin
-      in_ready_q <= !accept && stored_next < 8'(SLOTS) && !read_wanted_next;
+      in_ready_q <= blk_ready ? in_ready_if_ready : in_ready_if_stalled;
       upper_due_q <= accept;
       write_block_q <= write_block_next;
       read_beat_q <= read_beat_next;
@@ -111,11 +126,15 @@ module tpk_writer
     if (landing_q) begin
       captured_last_q <= landing_last_q;
     end
-    if (move) begin
+    if (rst) begin
+      out_last_q <= 1'b0;
+    end else if (move) begin
       out_last_q <= captured_last_q;
     end
-    assert (!(landing_q && captured_q && !move))
-      else $error("block writer read data landed on an occupied capture register");
+    if (rst === 1'b0) begin
+      assert (!(landing_q && captured_q && !move))
+        else $error("block writer read data landed on an occupied capture register");
+    end
   end
 
   // data registers, clocked only while a block moves

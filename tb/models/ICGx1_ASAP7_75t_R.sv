@@ -1,0 +1,16 @@
+// Behavioural model of the kit's integrated clock gate.
+module ICGx1_ASAP7_75t_R (
+  output logic GCLK,
+  input  logic ENA,
+  input  logic SE,
+  input  logic CLK
+);
+
+  logic enable;
+
+  always_latch
+    if (!CLK) enable = ENA | SE;
+
+  assign GCLK = CLK & enable;
+
+endmodule
