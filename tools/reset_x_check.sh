@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # Four-state reset check of lytham_tpk in the simulator.
-# Usage: scripts/reset_x_check.sh [+core_reset_cycles=N] [+ring_reset_cycles=N] [+seed=N]
+# Usage: tools/reset_x_check.sh [+core_reset_cycles=N] [+ring_reset_cycles=N] [+seed=N]
 set -euo pipefail
 
 cd "$(dirname "$0")/.."

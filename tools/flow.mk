@@ -1,0 +1,92 @@
+# Synthesis with gatesyn, and the ORFS stages on laypnr
+# Included by the top Makefile, which sets PROJECT, TPK_OUT, TECH_DIR,
+# RTL_FILES, SDC and the ORFS result folder RESULTS.
+
+GATESYN ?= gatesyn
+LAYPNR ?= /usr/local/bin/laypnr
+FLOW_THREADS ?= 8
+
+SYNTH_DIR := $(TPK_OUT)/synth
+SYNTH_NETLIST := $(SYNTH_DIR)/lytham_tpk.v
+SYNTH_INPUTS := $(RTL_FILES) $(SDC) $(PROJECT)/tools/synth.tcl \
+  $(TECH_DIR)/slow.libs $(TECH_DIR)/dont_use.txt
+
+# gatesyn writes the same netlist for the same inputs, so a result is
+# copied over only when it differs and later stages see no new date; the
+# stamp records the run itself
+$(SYNTH_NETLIST) $(SYNTH_DIR)/lytham_tpk.cells: $(SYNTH_DIR)/synth.stamp ;
+
+$(SYNTH_DIR)/synth.stamp: $(SYNTH_INPUTS)
+	rm -rf $(SYNTH_DIR)/run
+	mkdir -p $(SYNTH_DIR)/run
+	$(GATESYN) $(PROJECT)/tools/synth.tcl $(TECH_DIR) $(SYNTH_DIR)/run $(SDC) $(RTL_FILES) \
+	  > $(SYNTH_DIR)/run/synth.log 2>&1 || (tail -20 $(SYNTH_DIR)/run/synth.log; exit 1)
+	for file in $(SYNTH_DIR)/run/lytham_tpk.*; do \
+	  cmp -s $$file $(SYNTH_DIR)/$$(basename $$file) || cp $$file $(SYNTH_DIR)/; \
+	done
+	cp $(SYNTH_DIR)/run/synth.log $(SYNTH_DIR)/synth.log
+	grep -E 'FLOW-040|FLOW-046' $(SYNTH_DIR)/synth.log || true
+	touch $@
+
+# cell counts by unit, from a run that keeps the units apart
+synth-units: $(SYNTH_NETLIST)
+	mkdir -p $(SYNTH_DIR)/units
+	SYNTH_KEEP_UNITS=1 $(GATESYN) $(PROJECT)/tools/synth.tcl $(TECH_DIR) $(SYNTH_DIR)/units $(SDC) $(RTL_FILES) \
+	  > $(SYNTH_DIR)/units/synth.log 2>&1
+	grep -E '^===|cells$$' $(SYNTH_DIR)/units/lytham_tpk.stat | paste - - | awk '{print $$2, $$4, $$5}'
+
+# ORFS on laypnr, fed with the gatesyn netlist; -o keeps ORFS's own
+# synthesis from running
+ORFS_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(PROJECT)/flow/config.mk \
+  TPK_OUT=$(TPK_OUT) TPK_OUTLINE=$(OUTLINE) \
+  OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(FLOW_THREADS) \
+  SYNTH_NETLIST_FILES=$(SYNTH_NETLIST) \
+  DONT_USE_CELLS="$(TECH_DONT_USE)" \
+  -o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
+
+# A stage whose own inputs changed in content loses its result, and ORFS
+# then redoes it and, by date, every stage after it.
+define stage_inputs
+1_synth.odb: $(SYNTH_NETLIST) $(SDC) $(PROJECT)/flow/config.mk
+2_1_floorplan.odb: $(PROJECT)/flow/config.mk $(OUTLINE) $(PROJECT)/flow/floorplan.tcl $(TECH_DIR)/dont_use.txt
+2_2_floorplan_macro.odb: $(PROJECT)/flow/macros.tcl
+2_4_floorplan_pdn.odb: $(PROJECT)/flow/pdn.tcl $(PROJECT)/flow/scan_swap.tcl
+3_1_place_gp_skip_io.odb: $(PROJECT)/flow/scan_stitch.tcl
+3_2_place_iop.odb: $(PROJECT)/flow/pins.tcl
+endef
+export stage_inputs
+
+orfs-inputs: $(SYNTH_NETLIST)
+	mkdir -p $(RESULTS)
+	cmp -s $(SYNTH_NETLIST) $(RESULTS)/1_2_yosys.v || cp $(SYNTH_NETLIST) $(RESULTS)/1_2_yosys.v
+	cmp -s $(SDC) $(RESULTS)/1_2_yosys.sdc || cp $(SDC) $(RESULTS)/1_2_yosys.sdc
+	echo "$$stage_inputs" | while IFS=: read -r result files; do \
+	  [ -n "$$result" ] || continue; \
+	  stamp=$(RESULTS)/.inputs.$${result%.odb}; \
+	  md5sum $$files > $$stamp.new; \
+	  if ! cmp -s $$stamp.new $$stamp; then \
+	    echo "inputs of $${result%.odb} changed"; rm -f $(RESULTS)/$$result; mv $$stamp.new $$stamp; \
+	  else rm -f $$stamp.new; fi; \
+	done
+
+orfs-floorplan: orfs-inputs
+	$(ORFS_MAKE) floorplan
+	$(call write_def,2_floorplan.odb,$(TPK_OUT)/floorplan/lytham_tpk.def)
+
+orfs-place: orfs-floorplan
+	$(ORFS_MAKE) place
+	$(call write_def,3_place.odb,$(TPK_OUT)/place/lytham_tpk.def)
+
+# laypnr's databases are its own: other tools get a DEF
+define write_def
+	mkdir -p $(dir $(2))
+	if [ ! -f $(2) ] || [ $(RESULTS)/$(1) -nt $(2) ]; then \
+	  printf 'read_db %s\nwrite_def %s\n' $(RESULTS)/$(1) $(2) > $(dir $(2))/write_def.tcl; \
+	  $(LAYPNR) -exit -no_init $(dir $(2))/write_def.tcl > $(dir $(2))/write_def.log 2>&1 \
+	    || (cat $(dir $(2))/write_def.log; exit 1); \
+	  cp $(RESULTS)/$(1) $(dir $(2))/lytham_tpk.odb; \
+	fi
+endef
+
+.PHONY: synth-units orfs-inputs orfs-floorplan orfs-place
