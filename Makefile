@@ -1,0 +1,50 @@
+# Lytham-TPK physical flow; the tools themselves are named in tools/flow.mk
+
+PROJECT := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+BUILD ?= $(PROJECT)/build
+TECH_DIR ?= $(BUILD)/tech
+TPK_OUT ?= $(BUILD)/lytham_tpk
+OUTLINE ?= $(PROJECT)/flow/outline.mk
+SDC ?= $(PROJECT)/constraints/lytham_tpk.sdc
+RTL_FILES ?= $(addprefix $(PROJECT)/,$(shell python3 -c 'import json; print(" ".join(json.load(open("$(PROJECT)/design.json"))["files"]))'))
+RESULTS = $(TPK_OUT)/orfs/results/asap7/lytham_tpk/base
+PLACED_DEF := $(TPK_OUT)/place/lytham_tpk.def
+
+export FLOW_HOME ?= /opt/orfs/flow
+
+.PHONY: all tech synth outline floorplan place check-floorplan early pictures
+
+all: place
+
+-include $(TECH_DIR)/tech.mk
+
+tech: $(TECH_DIR)/tech.mk
+
+$(TECH_DIR)/tech.mk: $(PROJECT)/scripts/tech_setup.py
+	python3 $(PROJECT)/scripts/tech_setup.py --out $(TECH_DIR)
+	touch -c $@
+
+include $(PROJECT)/tools/flow.mk
+
+synth: tech $(SYNTH_NETLIST)
+	cat $(SYNTH_DIR)/lytham_tpk.cells
+
+# The outline follows the synthesized area until flow/outline.mk is frozen.
+outline: synth
+	tclsh $(PROJECT)/flow/outline.tcl $(SYNTH_DIR)/lytham_tpk.cells $(OUTLINE)
+
+floorplan: tech orfs-floorplan
+
+place: tech orfs-place
+
+check-floorplan:
+	TPK_DEF=$(PLACED_DEF) TPK_LEFS="$(TECH_LEFS)" TPK_CONFIG=$(PROJECT)/flow/config.mk TPK_OUTLINE=$(OUTLINE) \
+	  openroad -no_init -exit $(PROJECT)/scripts/check_floorplan.tcl
+
+early:
+	signoff run signoff/lytham_tpk.toml --early $(PLACED_DEF)
+
+pictures:
+	mkdir -p $(TPK_OUT)/pictures
+	TPK_DEF=$(PLACED_DEF) TPK_LEFS="$(TECH_LEFS)" TPK_PICTURES=$(TPK_OUT)/pictures QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -exit $(PROJECT)/scripts/pictures.tcl

@@ -1,0 +1,57 @@
+# ORFS design configuration of lytham_tpk
+TPK_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+TPK_BUILD ?= $(TPK_ROOT)/build
+TPK_OUT ?= $(TPK_BUILD)/lytham_tpk
+TPK_OUTLINE ?= $(TPK_ROOT)/flow/outline.mk
+
+export DESIGN_NAME = lytham_tpk
+export DESIGN_NICKNAME = lytham_tpk
+export PLATFORM = asap7
+export WORK_HOME = $(TPK_OUT)/orfs
+
+# restricted library set from scripts/tech_setup.py
+-include $(TPK_BUILD)/tech/tech.mk
+export ASAP7_USE_VT = RVT LVT
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(TECH_SLOW_LIBS)
+export FAST_LIB_FILES = $(TECH_FAST_LIBS)
+export ADDITIONAL_LEFS = $(TECH_MACRO_LEFS)
+export ADDITIONAL_LIBS = $(TECH_MACRO_LIBS_SLOW)
+
+# netlist and constraints
+export SYNTH_NETLIST_FILES ?= $(TPK_OUT)/synth/lytham_tpk.v
+export SDC_FILE = $(TPK_ROOT)/constraints/lytham_tpk.sdc
+export TPK_SDC_MODE = layout
+
+# floorplan
+include $(TPK_OUTLINE)
+export POST_FLOORPLAN_TCL = $(TPK_ROOT)/flow/floorplan.tcl
+export MACRO_PLACEMENT_TCL = $(TPK_ROOT)/flow/macros.tcl
+export MACRO_PLACE_HALO = 2 2
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+export PRE_PDN_TCL = $(TPK_ROOT)/flow/scan_swap.tcl
+export PDN_TCL = $(TPK_ROOT)/flow/pdn.tcl
+
+# routing layers, from the first stage on
+export MIN_ROUTING_LAYER = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER = M7
+
+# pins
+export IO_PLACER_H = M4 M6
+export IO_PLACER_V = M5 M7
+export PRE_IO_PLACEMENT_TCL = $(TPK_ROOT)/flow/pins.tcl
+export PLACE_PINS_ARGS = -min_distance 4 -min_distance_in_tracks \
+  -exclude top:$(TPK_NOTCH_X)-$(TPK_DIE_WIDTH) -exclude right:$(TPK_NOTCH_Y)-$(TPK_DIE_HEIGHT)
+
+# placement
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(TPK_ROOT)/flow/scan_stitch.tcl
+export PLACE_DENSITY = 0.66
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export TNS_END_PERCENT = 100
+
+# M8 and M9 need a resistance before the final report
+export PRE_FINAL_REPORT_TCL = $(TPK_ROOT)/flow/upper_rc.tcl
