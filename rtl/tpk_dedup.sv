@@ -30,9 +30,33 @@ module tpk_dedup
   // code table keep beats 0 to 2 alone.
   localparam int KEPT_SLOTS = 12;
 
-  // A write request carries the entry {signature, gid, slot} and a read
-  // carries {context, beat, lane mask, 8'h00, code}. The stamp and fresh bits
-  // only feed the latency assertion and are dropped in synthesis.
+  // A write stores the entry {signature, gid, slot}. A read carries the same
+  // word with the low gid bits replaced by its tag, so that only those bits
+  // wait for the filter. Every first lane of a code holds a place in its bank
+  // queue, fixed on stage 1. A lane that needs no access there (a second code
+  // on an address that its own beat writes) goes in as a read with an empty
+  // mask, which costs a macro cycle and is dropped after the macro. The stamp
+  // and fresh bits only feed the latency assertion and are dropped in
+  // synthesis.
+  typedef struct packed {
+    logic [35:0] signature;
+    logic [23:0] gid;
+    logic [3:0]  slot;
+  } entry_t;
+
+  typedef struct packed {
+    logic [1:0] ctx;
+    logic [3:0] mask;
+    logic       confirm;
+  } probe_tag_t;
+
+  typedef struct packed {
+    logic [35:0] signature;
+    logic [16:0] gid;
+    probe_tag_t  tag;
+    logic [3:0]  slot;
+  } probe_t;
+
   typedef struct packed {
     logic [7:0]  stamp;
     logic        fresh;
@@ -91,11 +115,12 @@ module tpk_dedup
   logic [3:0][10:0] in_addr;
   logic [3:0][3:0] in_same_code;
   logic [3:0][3:0] in_same_addr;
-  logic [3:0] in_leader;
   logic [3:0] in_unique;
-  logic [3:0] in_merge;
-  logic [3:0][1:0] in_leader_lane;
   logic [3:0][3:0] in_mask;
+  logic [3:0][3:0] in_same_bank;
+  logic [3:0][2:0] in_ahead;
+  logic [3:0][3:0] in_rank;
+  logic [3:0][BANKS-1:0] in_bank;
 
   always_comb begin
     for (int j = 0; j < 4; j++) begin
@@ -108,30 +133,40 @@ module tpk_dedup
       for (int i = 0; i < 4; i++) begin
         in_same_code[j][i] = 1'b0;
         in_same_addr[j][i] = 1'b0;
+        in_same_bank[j][i] = 1'b0;
         if (i < j) begin
           in_same_code[j][i] = in_record[i] && lane[i].code == lane[j].code;
           in_same_addr[j][i] = in_record[i] && in_addr[i] == in_addr[j];
+          in_same_bank[j][i] = in_addr[i][2:0] == in_addr[j][2:0];
         end
       end
     end
 
-    // group leaders, first lane of each code, merges
+    // first lane of each code
     for (int j = 0; j < 4; j++) begin
-      in_leader[j] = in_record[j] && in_same_addr[j] == 4'd0;
       in_unique[j] = in_record[j] && in_same_code[j] == 4'd0;
-      in_leader_lane[j] = 2'(j);
-      for (int i = 3; i >= 0; i--) begin
-        if (in_same_addr[j][i]) begin
-          in_leader_lane[j] = 2'(i);
-        end
-      end
-      in_merge[j] = in_record[j] && !in_leader[j] && in_same_code[j][in_leader_lane[j]];
     end
 
     // lanes that share the result of a read
     for (int j = 0; j < 4; j++) begin
       for (int k = 0; k < 4; k++) begin
         in_mask[j][k] = (k == j) || (k > j && in_record[k] && in_same_code[k][j]);
+      end
+    end
+
+    // Every first lane of a code takes a place in its bank queue, in lane
+    // order. in_ahead counts the places taken below it as a thermometer.
+    for (int j = 0; j < 4; j++) begin
+      in_ahead[j] = '0;
+      for (int i = 0; i < j; i++) begin
+        if (in_unique[i] && in_same_bank[j][i]) begin
+          in_ahead[j] = {in_ahead[j][1:0], 1'b1};
+        end
+      end
+      in_rank[j] = {in_ahead[j][2], in_ahead[j][1] && !in_ahead[j][2],
+                    in_ahead[j][0] && !in_ahead[j][1], !in_ahead[j][0]};
+      for (int b = 0; b < BANKS; b++) begin
+        in_bank[j][b] = accept && in_unique[j] && in_addr[j][2:0] == 3'(b);
       end
     end
   end
@@ -157,19 +192,42 @@ module tpk_dedup
   logic [3:0][23:0] s1_gid_q;
   logic [3:0][10:0] s1_addr_q;
   logic [3:0] s1_record_q;
-  logic [3:0] s1_leader_q;
-  logic [3:0] s1_unique_q;
-  logic [3:0] s1_merge_q;
-  logic [3:0][1:0] s1_leader_lane_q;
+  logic [3:0][3:0] s1_same_code_q;
+  logic [3:0][3:0] s1_same_addr_q;
   logic [3:0][3:0] s1_mask_q;
 
+  // The entry index is kept twice, so that the filter compare does not wait
+  // on the crossbar load of the 64 queue entries.
+  logic [3:0][7:0] s1_index_q;
+  logic [3:0][3:0] s1_rank_q;
+  logic [3:0][BANKS-1:0] s1_bank_q;
+  logic s1_new_leaf_q;
+  logic [2:0] s1_kept_q;
+  logic [CONTEXTS-1:0][3:0] s1_load_q;
+
+  // Enables for stage 2 are decoded here, so that no wide register group
+  // hangs on s1_valid_q.
   always_ff @(posedge clk) begin
     if (rst) begin
       s1_valid_q <= 1'b0;
+      s1_bank_q <= '0;
+      s1_new_leaf_q <= 1'b0;
+      s1_kept_q <= '0;
+      s1_load_q <= '0;
       in_leaf_q <= 1'b0;
       ctx_alloc_q <= '0;
     end else begin
       s1_valid_q <= accept;
+      s1_bank_q <= in_bank;
+      s1_new_leaf_q <= accept && !in_leaf_q;
+      for (int g = 0; g < 3; g++) begin
+        s1_kept_q[g] <= accept && lane[0].beat == 2'(g);
+      end
+      for (int k = 0; k < CONTEXTS; k++) begin
+        for (int g = 0; g < 4; g++) begin
+          s1_load_q[k][g] <= accept && in_ctx == 2'(k) && lane[0].beat == 2'(g);
+        end
+      end
       if (accept) begin
         in_leaf_q <= !lane[0].last;
         if (!in_leaf_q) begin
@@ -193,11 +251,13 @@ module tpk_dedup
     end
     s1_addr_q <= in_addr;
     s1_record_q <= in_record;
-    s1_leader_q <= in_leader;
-    s1_unique_q <= in_unique;
-    s1_merge_q <= in_merge;
-    s1_leader_lane_q <= in_leader_lane;
+    s1_same_code_q <= in_same_code;
+    s1_same_addr_q <= in_same_addr;
     s1_mask_q <= in_mask;
+    s1_rank_q <= in_rank;
+    for (int j = 0; j < 4; j++) begin
+      s1_index_q[j] <= in_addr[j][10:3];
+    end
   end
 
   // codes to the vertex store, straight from the stage 1 registers
@@ -211,9 +271,27 @@ module tpk_dedup
   logic [KEPT_SLOTS-1:0][10:0] filter_addr_q;
   logic [KEPT_SLOTS-1:0] filter_used_q;
 
+  logic [3:0] leader;
+  logic [3:0][1:0] leader_lane;
+  logic [3:0] merge;
+
+  // Group leaders and merges come from the lane pairs of stage 1, so that
+  // stage 1 ends at the compares.
+  always_comb begin
+    for (int j = 0; j < 4; j++) begin
+      leader[j] = s1_record_q[j] && s1_same_addr_q[j] == 4'd0;
+      leader_lane[j] = 2'(j);
+      for (int i = 3; i >= 0; i--) begin
+        if (s1_same_addr_q[j][i]) begin
+          leader_lane[j] = 2'(i);
+        end
+      end
+      merge[j] = s1_record_q[j] && !leader[j] && s1_same_code_q[j][leader_lane[j]];
+    end
+  end
+
   logic [3:0] touched;
   logic [3:0] write_request;
-  logic [3:0] read_request;
   logic [3:0][3:0] beat_canon;
   request_t [3:0] request;
 
@@ -222,6 +300,9 @@ module tpk_dedup
   // nothing, and each read then carries exactly one code to compare.
   always_comb begin
     for (int j = 0; j < 4; j++) begin
+      entry_t entry;
+      probe_t probe;
+
       touched[j] = 1'b0;
       for (int s = 0; s < KEPT_SLOTS; s++) begin
         if (filter_used_q[s] && filter_addr_q[s] == s1_addr_q[j]) begin
@@ -230,23 +311,26 @@ module tpk_dedup
       end
       touched[j] = touched[j] && !s1_first_q;
 
-      write_request[j] = s1_valid_q && s1_leader_q[j] && !touched[j];
-      read_request[j] = s1_valid_q && s1_unique_q[j] && touched[j];
+      write_request[j] = leader[j] && !touched[j];
 
       beat_canon[j] = {s1_beat_q, 2'(j)};
-      if (s1_merge_q[j] && !touched[j]) begin
-        beat_canon[j] = {s1_beat_q, s1_leader_lane_q[j]};
+      if (merge[j] && !touched[j]) begin
+        beat_canon[j] = {s1_beat_q, leader_lane[j]};
       end
+
+      entry.signature = signature_of(s1_code_q[j]);
+      entry.gid = s1_gid_q[j];
+      entry.slot = {s1_beat_q, 2'(j)};
+      probe = probe_t'(entry);
+      probe.tag.ctx = s1_ctx_q;
+      probe.tag.mask = s1_mask_q[j] & {4{touched[j]}};
+      probe.tag.confirm = confirm_bit(s1_code_q[j]);
 
       request[j].stamp = s1_stamp_q;
       request[j].fresh = 1'b0;
-      request[j].write = !touched[j];
-      request[j].index = s1_addr_q[j][10:3];
-      if (touched[j]) begin
-        request[j].data = {s1_ctx_q, s1_beat_q, s1_mask_q[j], 8'h00, s1_code_q[j]};
-      end else begin
-        request[j].data = {signature_of(s1_code_q[j]), s1_gid_q[j], s1_beat_q, 2'(j)};
-      end
+      request[j].write = write_request[j];
+      request[j].index = s1_index_q[j];
+      request[j].data = write_request[j] ? 64'(entry) : 64'(probe);
     end
   end
 
@@ -255,11 +339,11 @@ module tpk_dedup
   always_ff @(posedge clk) begin
     if (rst) begin
       filter_used_q <= '0;
-    end else if (s1_valid_q) begin
+    end else begin
       for (int s = 0; s < KEPT_SLOTS; s++) begin
-        if (s / 4 == int'(s1_beat_q)) begin
+        if (s1_kept_q[s / 4]) begin
           filter_used_q[s] <= write_request[s % 4];
-        end else if (s1_first_q) begin
+        end else if (s1_new_leaf_q) begin
           filter_used_q[s] <= 1'b0;
         end
       end
@@ -268,7 +352,7 @@ module tpk_dedup
 
   always_ff @(posedge clk) begin
     for (int s = 0; s < KEPT_SLOTS; s++) begin
-      if (s1_valid_q && s / 4 == int'(s1_beat_q)) begin
+      if (s1_kept_q[s / 4]) begin
         filter_addr_q[s] <= s1_addr_q[s % 4];
       end
     end
@@ -285,7 +369,7 @@ module tpk_dedup
   always_ff @(posedge clk) begin
     for (int k = 0; k < CONTEXTS; k++) begin
       for (int s = 0; s < KEPT_SLOTS; s++) begin
-        if (s1_valid_q && s1_ctx_q == 2'(k) && s / 4 == int'(s1_beat_q)) begin
+        if (s1_load_q[k][s / 4]) begin
           code_table_q[k][s] <= confirm_bit(s1_code_q[s % 4]);
         end
       end
@@ -294,7 +378,7 @@ module tpk_dedup
 
   // banks
 
-  logic [BANKS-1:0][3:0] queue_count;
+  logic [BANKS-1:0][DEPTH-1:0] queue_level;
   logic [BANKS-1:0] queue_drained;
   logic [BANKS-1:0] queue_held;
   logic [BANKS-1:0] read_pending;
@@ -308,40 +392,20 @@ module tpk_dedup
   logic [BANKS-1:0][7:0] result_stamp;
   logic [BANKS-1:0] result_fresh;
 
-  // requests of the beat on stage 2 that may reach each bank
-  logic [BANKS-1:0] bank_arriving;
-
-  always_comb begin
-    for (int b = 0; b < BANKS; b++) begin
-      bank_arriving[b] = 1'b0;
-      for (int j = 0; j < 4; j++) begin
-        if (s1_valid_q && s1_unique_q[j] && s1_addr_q[j][2:0] == 3'(b)) begin
-          bank_arriving[b] = 1'b1;
-        end
-      end
-    end
-  end
-
   for (genvar b = 0; b < BANKS; b++) begin : g_bank
     logic [3:0] push;
     request_t [3:0] push_data;
     logic head_valid;
     request_t head;
+    probe_t head_probe;
     logic [63:0] read_data;
 
     // A request is fresh when it lands at the head of an empty queue.
     always_comb begin
       for (int j = 0; j < 4; j++) begin
-        push[j] = (write_request[j] || read_request[j]) && s1_addr_q[j][2:0] == 3'(b);
+        push[j] = s1_bank_q[j][b];
         push_data[j] = request[j];
-      end
-      for (int j = 0; j < 4; j++) begin
-        push_data[j].fresh = queue_drained[b];
-        for (int i = 0; i < j; i++) begin
-          if (push[i]) begin
-            push_data[j].fresh = 1'b0;
-          end
-        end
+        push_data[j].fresh = queue_drained[b] && s1_rank_q[j][0];
       end
     end
 
@@ -353,16 +417,17 @@ module tpk_dedup
       .clk        (clk),
       .rst        (rst),
       .test_en    (test_en),
-      .arriving   (bank_arriving[b]),
       .push       (push),
+      .rank       (s1_rank_q),
       .push_data  (push_data),
       .head_valid (head_valid),
       .head       (head),
-      .count      (queue_count[b]),
+      .level      (queue_level[b]),
       .drained    (queue_drained[b])
     );
 
     assign queue_held[b] = head_valid;
+    assign head_probe = head.data;
 
     tpk_sram_256x64 u_bank (
       .clk   (clk),
@@ -375,22 +440,26 @@ module tpk_dedup
 
     // stage 4, read in the macro
     logic read_valid_q;
-    logic [7:0] read_tag_q;
-    logic [47:0] read_code_q;
+    probe_tag_t read_tag_q;
+    logic [1:0] read_beat_q;
+    logic [35:0] read_signature_q;
     logic [7:0] read_stamp_q;
     logic read_fresh_q;
 
     // stage 5, read data captured
     logic check_valid_q;
-    logic [7:0] check_tag_q;
-    logic [47:0] check_code_q;
+    probe_tag_t check_tag_q;
+    logic [1:0] check_beat_q;
+    logic [35:0] check_signature_q;
     logic [7:0] check_stamp_q;
     logic check_fresh_q;
-    logic [63:0] check_entry_q;
+    entry_t check_entry_q;
 
     // stage 6, canonical slot out
     logic result_valid_q;
-    logic [7:0] result_tag_q;
+    logic [1:0] result_ctx_q;
+    logic [1:0] result_beat_q;
+    logic [3:0] result_mask_q;
     logic result_match_q;
     logic [3:0] result_slot_q;
     logic [7:0] result_stamp_q;
@@ -402,60 +471,58 @@ module tpk_dedup
         check_valid_q <= 1'b0;
         result_valid_q <= 1'b0;
       end else begin
-        read_valid_q <= head_valid && !head.write;
+        read_valid_q <= head_valid && !head.write && head_probe.tag.mask != 4'd0;
         check_valid_q <= read_valid_q;
         result_valid_q <= check_valid_q;
       end
     end
 
     always_ff @(posedge clk) begin
-      read_tag_q <= head.data[63:56];
-      read_code_q <= head.data[47:0];
+      read_tag_q <= head_probe.tag;
+      read_beat_q <= head_probe.slot[3:2];
+      read_signature_q <= head_probe.signature;
       read_stamp_q <= head.stamp;
       read_fresh_q <= head.fresh;
       check_tag_q <= read_tag_q;
-      check_code_q <= read_code_q;
+      check_beat_q <= read_beat_q;
+      check_signature_q <= read_signature_q;
       check_stamp_q <= read_stamp_q;
       check_fresh_q <= read_fresh_q;
       check_entry_q <= read_data;
     end
 
     // signature compare, code table read and exact compare
-    logic [35:0] stored_signature;
-    logic [3:0] stored_slot;
-    logic [1:0] check_ctx;
     logic stored_code;
     logic match;
-
-    assign stored_signature = check_entry_q[63:28];
-    assign stored_slot = check_entry_q[3:0];
-    assign check_ctx = check_tag_q[7:6];
 
     always_comb begin
       stored_code = '0;
       for (int k = 0; k < CONTEXTS; k++) begin
         for (int s = 0; s < KEPT_SLOTS; s++) begin
-          stored_code = stored_code | (code_table_q[k][s] && check_ctx == 2'(k) && stored_slot == 4'(s));
+          stored_code = stored_code | (code_table_q[k][s] && check_tag_q.ctx == 2'(k)
+                                       && check_entry_q.slot == 4'(s));
         end
       end
-      match = stored_signature == signature_of(check_code_q)
-           && stored_slot < 4'(KEPT_SLOTS)
-           && stored_code == confirm_bit(check_code_q);
+      match = check_entry_q.signature == check_signature_q
+           && check_entry_q.slot < 4'(KEPT_SLOTS)
+           && stored_code == check_tag_q.confirm;
     end
 
     always_ff @(posedge clk) begin
-      result_tag_q <= check_tag_q;
+      result_ctx_q <= check_tag_q.ctx;
+      result_beat_q <= check_beat_q;
+      result_mask_q <= check_tag_q.mask;
       result_match_q <= match;
-      result_slot_q <= stored_slot;
+      result_slot_q <= check_entry_q.slot;
       result_stamp_q <= check_stamp_q;
       result_fresh_q <= check_fresh_q;
     end
 
     assign read_pending[b] = read_valid_q || check_valid_q || result_valid_q;
     assign result_valid[b] = result_valid_q;
-    assign result_ctx[b] = result_tag_q[7:6];
-    assign result_beat[b] = result_tag_q[5:4];
-    assign result_mask[b] = result_tag_q[3:0];
+    assign result_ctx[b] = result_ctx_q;
+    assign result_beat[b] = result_beat_q;
+    assign result_mask[b] = result_mask_q;
     assign result_match[b] = result_match_q;
     assign result_slot[b] = result_slot_q;
     assign result_stamp[b] = result_stamp_q;
@@ -516,7 +583,7 @@ module tpk_dedup
 
   always_comb begin
     for (int k = 0; k < CONTEXTS; k++) begin
-      beat_here[k] = s1_valid_q && s1_ctx_q == 2'(k);
+      beat_here[k] = |s1_load_q[k];
     end
   end
 
@@ -535,7 +602,7 @@ module tpk_dedup
           last_seen_q[k] <= 1'b1;
         end
         for (int s = 0; s < 16; s++) begin
-          if (beat_here[k] && s / 4 == int'(s1_beat_q)) begin
+          if (s1_load_q[k][s / 4]) begin
             slot_valid_q[k][s] <= s1_record_q[s % 4];
             pending_q[k][s] <= s1_record_q[s % 4] && touched[s % 4];
           end else if (resolved[k][s]) begin
@@ -552,7 +619,7 @@ module tpk_dedup
         seq_q[k] <= s1_seq_q;
       end
       for (int s = 0; s < 16; s++) begin
-        if (beat_here[k] && s / 4 == int'(s1_beat_q)) begin
+        if (s1_load_q[k][s / 4]) begin
           canon_q[k][s] <= beat_canon[s % 4];
         end else if (merged[k][s]) begin
           canon_q[k][s] <= merged_slot[k][s];
@@ -616,25 +683,68 @@ module tpk_dedup
   end
 
   // A beat accepted now pushes at most four requests into a bank two cycles
-  // later. Bound the queue then by the requests of the beat on stage 2 and of
-  // the beat on the ports, counting one pop per cycle from a non-empty queue.
-  function automatic logic [3:0] after_pop(input logic [3:0] count);
-    return count == 4'd0 ? 4'd0 : count - 4'd1;
-  endfunction
-
-  logic [BANKS-1:0] room;
+  // later, after two more pops. crowded_q[b][m] tells that m requests of the
+  // beat on the ports would leave too little room in bank b. It is summed a
+  // cycle ahead from the queue level and the requests of the beat accepted
+  // then, so that the ready sees no queue logic and no wire from the banks.
+  logic [BANKS-1:0][4:0] crowded_next;
+  logic [BANKS-1:0][4:0] crowded_q;
 
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
-      logic [3:0] stage_two;
-      logic [3:0] on_ports;
-      stage_two = '0;
-      on_ports = '0;
+      logic [4:0] arriving;
+      logic [DEPTH-1:0] stays;
+      logic [DEPTH-1:0] level;
+
+      arriving = '0;
+      arriving[0] = 1'b1;
       for (int j = 0; j < 4; j++) begin
-        stage_two = stage_two + 4'(s1_valid_q && s1_unique_q[j] && s1_addr_q[j][2:0] == 3'(b));
-        on_ports = on_ports + 4'(accept && in_unique[j] && in_addr[j][2:0] == 3'(b));
+        for (int m = 4; m > 0; m--) begin
+          arriving[m] = arriving[m] || (arriving[m-1] && in_bank[j][b]);
+        end
       end
-      room[b] = after_pop(after_pop(queue_count[b]) + stage_two) + on_ports <= 4'd5;
+
+      stays = queue_level[b] >> 1;
+      for (int i = 0; i < DEPTH; i++) begin
+        level[i] = stays[i];
+        for (int m = 1; m <= 4; m++) begin
+          if (m <= i + 1) begin
+            level[i] = level[i] || (arriving[m] && (m == i + 1 || stays[i-m]));
+          end
+        end
+      end
+
+      for (int m = 0; m <= 4; m++) begin
+        crowded_next[b][m] = level[DEPTH-2-m];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      crowded_q <= '0;
+    end else begin
+      crowded_q <= crowded_next;
+    end
+  end
+
+  logic full;
+
+  // Each lane checks its own place in its bank. The last lane of a bank
+  // holds the highest place, so this equals counting the bank's requests,
+  // with the late unique bits entering only at the end.
+  always_comb begin
+    full = 1'b0;
+    for (int b = 0; b < BANKS; b++) begin
+      full = full || crowded_q[b][0];
+    end
+    for (int j = 0; j < 4; j++) begin
+      logic [4:1] crowd;
+      logic over;
+      crowd = crowded_q[in_addr[j][2:0]][4:1];
+      over = crowd[1] || (crowd[2] && in_ahead[j][0]) || (crowd[3] && in_ahead[j][1])
+          || (crowd[4] && in_ahead[j][2]);
+      full = full || (accept && in_unique[j] && over);
     end
   end
 
@@ -642,7 +752,7 @@ module tpk_dedup
     if (rst) begin
       lane_ready_q <= 1'b0;
     end else begin
-      lane_ready_q <= (&room) && (in_leaf_next || ctx_count_next < 3'd4);
+      lane_ready_q <= !full && (in_leaf_next || ctx_count_next < 3'd4);
     end
   end
 

@@ -51,67 +51,125 @@ module tpk_leaf_input
   logic tri_head_valid;
   logic [VTX_WIDTH-1:0] vtx_head;
   logic [255:0] tri_head;
-  logic vtx_room;
-  logic tri_room;
+  logic vtx_room_push;
+  logic vtx_room_idle;
+  logic tri_room_push;
+  logic tri_room_idle;
 
   assign vtx_push = vtx_valid && vtx_ready_q;
   assign tri_push = tri_valid && tri_ready_q;
 
   tpk_leaf_skid #(.WIDTH(VTX_WIDTH)) u_vtx_skid (
-    .clk        (clk),
-    .rst        (rst),
-    .push       (vtx_push),
-    .in_data    ({vtx_box, vtx_data}),
-    .pop        (vtx_pop),
-    .head_valid (vtx_head_valid),
-    .head_data  (vtx_head),
-    .room       (vtx_room)
+    .clk          (clk),
+    .rst          (rst),
+    .push         (vtx_push),
+    .in_data      ({vtx_box, vtx_data}),
+    .pop          (vtx_pop),
+    .head_valid   (vtx_head_valid),
+    .head_data    (vtx_head),
+    .room_if_push (vtx_room_push),
+    .room_if_idle (vtx_room_idle)
   );
 
   tpk_leaf_skid #(.WIDTH(256)) u_tri_skid (
-    .clk        (clk),
-    .rst        (rst),
-    .push       (tri_push),
-    .in_data    (tri_data),
-    .pop        (tri_pop),
-    .head_valid (tri_head_valid),
-    .head_data  (tri_head),
-    .room       (tri_room)
+    .clk          (clk),
+    .rst          (rst),
+    .push         (tri_push),
+    .in_data      (tri_data),
+    .pop          (tri_pop),
+    .head_valid   (tri_head_valid),
+    .head_data    (tri_head),
+    .room_if_push (tri_room_push),
+    .room_if_idle (tri_room_idle)
   );
 
   // port leaf tracking
+  //
+  // The valid and last bits of both ports arrive late in the cycle. The
+  // port events are registered as they come and counted a cycle later, so
+  // that no adder follows the ports.
+  logic vtx_end;
+  logic vtx_push_q;
+  logic vtx_end_q;
+  logic tri_end_q;
   logic vtx_open_q;
   logic [2:0] lead_q;
   logic stopped_q;
-  logic vtx_port_last;
-  logic tri_port_last;
-  logic vtx_boundary;
-  logic [2:0] lead_next;
+  logic vtx_open;
+  logic [2:0] lead;
 
-  assign vtx_port_last = vtx_push && vtx_data[VTX_LAST_BIT];
-  assign tri_port_last = tri_push && tri_data[TRI_LAST_BIT];
-  assign vtx_boundary = vtx_push ? vtx_data[VTX_LAST_BIT] : !vtx_open_q;
-  assign lead_next = lead_q + 3'(vtx_port_last) - 3'(tri_port_last);
+  assign vtx_end = vtx_push && vtx_data[VTX_LAST_BIT];
 
-  // A triangle beat is taken only while the vertex port has finished more
-  // leaves than the triangle port. Hold closes the vertex port at the next
-  // leaf boundary, so the triangle port then stops after the same leaf.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      vtx_push_q <= 1'b0;
+      vtx_end_q <= 1'b0;
+      tri_end_q <= 1'b0;
+    end else begin
+      vtx_push_q <= vtx_push;
+      vtx_end_q <= vtx_end;
+      tri_end_q <= tri_push && tri_data[TRI_LAST_BIT];
+    end
+  end
+
+  // vertex port inside a leaf, and leaves the vertex port has finished
+  // ahead of the triangle port, both as of the start of this cycle
+  assign vtx_open = vtx_push_q ? !vtx_end_q : vtx_open_q;
+  assign lead = lead_q + 3'(vtx_end_q) - 3'(tri_end_q);
+
   always_ff @(posedge clk) begin
     if (rst) begin
       vtx_open_q <= 1'b0;
       lead_q <= '0;
+    end else begin
+      vtx_open_q <= vtx_open;
+      lead_q <= lead;
+      // compared with !== so that the unknown state before reset passes
+      assert ((lead > 3'd4) !== 1'b1)
+        else $error("tpk_leaf_input: vertex port more than four leaves ahead");
+    end
+  end
+
+  // Ready and stop choices. A triangle beat is taken only while the
+  // vertex port has finished more leaves than the triangle port. Hold
+  // closes the vertex port at the next leaf boundary, so the triangle
+  // port then stops after the same leaf.
+  //
+  // Each register takes one of a few outcomes worked out ahead, so that
+  // the triangle port's valid and last bits pass a single gate. A vertex
+  // leaf that ends in this cycle is already part of those outcomes,
+  // because the triangle port must open in the next cycle to keep one leaf
+  // every four cycles.
+  logic vtx_ready_idle;
+  logic vtx_ready_beat;
+  logic vtx_ready_last;
+  logic tri_ready_idle;
+  logic tri_keep_beat;
+  logic tri_keep_last;
+  logic stop_idle;
+  logic stop_last;
+
+  always_comb begin
+    vtx_ready_idle = vtx_room_idle && !(hold && !vtx_open);
+    vtx_ready_beat = vtx_ready_q ? vtx_room_push : vtx_ready_idle;
+    vtx_ready_last = vtx_ready_q ? vtx_room_push && !hold : vtx_ready_idle;
+    tri_ready_idle = tri_room_idle && (lead != 3'd0 || vtx_end);
+    tri_keep_beat = tri_ready_q ? tri_room_push : tri_ready_idle;
+    tri_keep_last = tri_ready_q ? tri_room_push && (lead > 3'd1 || vtx_end) : tri_ready_idle;
+    stop_idle = !vtx_push && hold && !vtx_open && lead == 3'd0;
+    stop_last = !vtx_push && tri_ready_q && hold && !vtx_open && lead == 3'd1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
       vtx_ready_q <= 1'b0;
       tri_ready_q <= 1'b0;
       stopped_q <= 1'b0;
     end else begin
-      vtx_open_q <= !vtx_boundary;
-      lead_q <= lead_next;
-      vtx_ready_q <= vtx_room && !(hold && vtx_boundary);
-      tri_ready_q <= tri_room && (lead_next != 0);
-      stopped_q <= hold && vtx_boundary && (lead_next == 0);
-      // compared with !== so that the unknown state before reset passes
-      assert ((lead_q > 3'd4) !== 1'b1)
-        else $error("tpk_leaf_input: vertex port more than four leaves ahead");
+      vtx_ready_q <= !vtx_valid ? vtx_ready_idle : (vtx_data[VTX_LAST_BIT] ? vtx_ready_last : vtx_ready_beat);
+      tri_ready_q <= tri_ready_idle && !(tri_valid && !tri_keep_beat)
+                     && !(tri_valid && tri_data[TRI_LAST_BIT] && !tri_keep_last);
+      stopped_q <= stop_idle || (tri_valid && tri_data[TRI_LAST_BIT] && stop_last);
     end
   end
 
@@ -290,18 +348,31 @@ module tpk_leaf_input
     end
   end
 
+  // The table bit of the sequence number fans out to every id compare,
+  // so the leaf id and cause selects take their own copy of it.
+  logic cause_table_q;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       tri_index_q <= '0;
       tri_seq_q <= '0;
+      cause_table_q <= 1'b0;
     end else if (tri_pop) begin
       if (tri_head_last) begin
         tri_index_q <= '0;
         tri_seq_q <= tri_seq_q + 8'd1;
+        cause_table_q <= !cause_table_q;
       end else if (tri_keep) begin
         tri_index_q <= tri_index_q + 3'd1;
       end
     end
+  end
+
+  // leaf id check against both tables, selected afterwards
+  logic [1:0] leaf_differs;
+
+  for (genvar t = 0; t < 2; t++) begin : g_leaf_check
+    assign leaf_differs[t] = tri_head[TRI_LEAF_LSB +: LEAF_ID_BITS] != table_leaf_q[t];
   end
 
   // table release when the triangle leaf ends
@@ -344,10 +415,9 @@ module tpk_leaf_input
       s1_last_q <= tri_head_last || (tri_index_q == 3'd3);
       s1_wait_q <= !tri_head_last && (tri_index_q == 3'd3);
       s1_seq_q <= tri_seq_q;
-      s1_leaf_q <= table_leaf_q[tri_table];
-      s1_cause_q <= table_cause_q[tri_table];
-      s1_cause_q[CAUSE_LEAF] <= table_cause_q[tri_table][CAUSE_LEAF]
-                                || (tri_head[TRI_LEAF_LSB +: LEAF_ID_BITS] != table_leaf_q[tri_table]);
+      s1_leaf_q <= table_leaf_q[cause_table_q];
+      s1_cause_q <= table_cause_q[cause_table_q];
+      s1_cause_q[CAUSE_LEAF] <= table_cause_q[cause_table_q][CAUSE_LEAF] || leaf_differs[cause_table_q];
     end
   end
 
@@ -448,6 +518,6 @@ module tpk_leaf_input
   assign tri_beat = out_q;
 
   assign busy = vtx_head_valid || tri_head_valid || beat_valid_q || s1_valid_q || out_valid_q
-                || (|table_used_q) || vtx_open_q || (lead_q != 0);
+                || (|table_used_q) || vtx_open || (lead != 0);
 
 endmodule

@@ -9,12 +9,13 @@ module tpk_leaf_skid #(
   input  logic             pop,
   output logic             head_valid,
   output logic [WIDTH-1:0] head_data,
-  output logic             room
+  output logic             room_if_push,
+  output logic             room_if_idle
 );
 
   logic [1:0] valid_q;
-  logic write_q;
   logic read_q;
+  logic write_at;
   logic [WIDTH-1:0] entry_q [2];
 
   // A free entry samples the port in every cycle, so that the late input
@@ -27,24 +28,24 @@ module tpk_leaf_skid #(
     end
   end
 
-  // pointers and valid bits
+  // The write side follows from the read pointer and the fill, so that a
+  // push sets one valid bit through a single gate and moves no pointer.
+  assign write_at = read_q ^ (valid_q[0] ^ valid_q[1]);
+
   always_ff @(posedge clk) begin
     if (rst) begin
       valid_q <= '0;
-      write_q <= 1'b0;
       read_q <= 1'b0;
     end else begin
-      if (push) begin
-        valid_q[write_q] <= 1'b1;
-        write_q <= !write_q;
+      for (int i = 0; i < 2; i++) begin
+        valid_q[i] <= (push && write_at == 1'(i)) || (valid_q[i] && !(pop && read_q == 1'(i)));
       end
       if (pop) begin
-        valid_q[read_q] <= 1'b0;
         read_q <= !read_q;
       end
       // The checks fire only on a known 1, so that the unknown state ahead
       // of the first reset in a four-state simulation passes.
-      assert ((push && valid_q[write_q]) !== 1'b1)
+      assert ((push && valid_q[write_at]) !== 1'b1)
         else $error("tpk_leaf_skid: push into a full entry");
       assert ((pop && !valid_q[read_q]) !== 1'b1)
         else $error("tpk_leaf_skid: pop from an empty buffer");
@@ -54,7 +55,8 @@ module tpk_leaf_skid #(
   assign head_valid = valid_q[read_q];
   assign head_data = entry_q[read_q];
 
-  // at most one entry in use after this cycle
-  assign room = (valid_q == 2'b00) || (^valid_q && !(push && !pop)) || (&valid_q && pop && !push);
+  // at most one entry in use after this cycle, with and without a push
+  assign room_if_idle = !(&valid_q) || pop;
+  assign room_if_push = (valid_q == 2'b00) || (^valid_q && pop);
 
 endmodule

@@ -19,6 +19,7 @@ module tpk_pack_assemble
   input  logic [11:0]             start_mask,
   input  logic [15:0]             start_used,
   input  logic [3:0]              start_anchor_slot,
+  input  logic [15:0][3:0]        start_local,
   input  logic [47:0]             start_anchor,
   input  logic [4:0]              start_verts,
   input  logic [3:0]              start_tris,
@@ -65,21 +66,6 @@ module tpk_pack_assemble
   logic [15:0][3:0] job_local_q;
 
   assign can_start = !s1_active_q || (s1_group_q == 2'd3 && advance);
-
-  // local index of every slot: anchor first, then ascending slot
-  logic [15:0] start_others;
-  logic [15:0][3:0] start_local;
-
-  assign start_others = start_used & ~(16'd1 << start_anchor_slot);
-
-  always_comb begin
-    logic [3:0] seen;
-    seen = 4'd1;
-    for (int s = 0; s < 16; s++) begin
-      start_local[s] = 4'(s) == start_anchor_slot ? 4'd0 : seen;
-      seen = seen + {3'd0, start_others[s]};
-    end
-  end
 
   // header of the job
   logic [HEADER_BITS-1:0] start_header;

@@ -77,50 +77,89 @@ module tpk_pack_chain (
   logic [3:0] edge_u_q;
   logic [3:0] edge_w_q;
   logic edge_ok_q;
-  logic [3:0] edge_u [3];
-  logic [3:0] edge_w [3];
-  logic edge_ok [3];
   logic [1:0] step_cont;
   logic [1:0] step_orient;
   logic [1:0][1:0] step_new;
+  logic [3:0] edge_u_next;
+  logic [3:0] edge_w_next;
+  logic edge_ok_next;
 
-  assign edge_u[0] = edge_u_q;
-  assign edge_w[0] = edge_w_q;
-  assign edge_ok[0] = edge_ok_q;
+  // The second position of a step compares its slots with every value
+  // the edge can take after the first position (the old edge ends and the
+  // first position's slots), so that all compares run side by side and
+  // only the choice among them waits for the first position.
+  always_comb begin
+    logic [2:0][3:0] first;
+    logic [2:0][3:0] second;
+    logic [2:0] first_on_u;
+    logic [2:0] first_on_w;
+    logic [2:0][4:0] second_on;
+    logic [2:0] second_on_u;
+    logic [2:0] second_on_w;
+    logic [2:0] second_on_new;
+    logic first_member;
+    logic second_member;
+    logic first_free_a;
+    logic first_free_b;
+    logic second_free_a;
+    logic second_free_b;
+    logic [3:0] first_new;
+    logic [3:0] second_new;
+    logic [3:0] middle_u;
+    logic [3:0] middle_w;
+    logic middle_ok;
 
-  for (genvar k = 0; k < 2; k++) begin : g_step
-    logic [3:0] a;
-    logic [3:0] b;
-    logic [3:0] c;
-    logic member;
-    logic proper;
-    logic has_u;
-    logic has_w;
-    logic free_a;
-    logic free_b;
-    logic [3:0] new_slot;
-    logic [3:0] after_new;
+    for (int corner = 0; corner < 3; corner++) begin
+      first[corner] = slots_q[0][4*corner+:4];
+      second[corner] = slots_q[1][4*corner+:4];
+    end
+    first_member = mask_q[0];
+    second_member = mask_q[1];
 
-    assign a = slots_q[k][3:0];
-    assign b = slots_q[k][7:4];
-    assign c = slots_q[k][11:8];
-    assign member = mask_q[k];
-    assign proper = a != b && b != c && a != c;
-    assign has_u = a == edge_u[k] || b == edge_u[k] || c == edge_u[k];
-    assign has_w = a == edge_w[k] || b == edge_w[k] || c == edge_w[k];
-    assign step_cont[k] = strips && member && edge_ok[k] && proper && has_u && has_w;
+    // first position
+    for (int corner = 0; corner < 3; corner++) begin
+      first_on_u[corner] = first[corner] == edge_u_q;
+      first_on_w[corner] = first[corner] == edge_w_q;
+    end
+    step_cont[0] = strips && first_member && edge_ok_q
+                && first[0] != first[1] && first[1] != first[2] && first[0] != first[2]
+                && |first_on_u && |first_on_w;
+    first_free_a = !first_on_u[0] && !first_on_w[0];
+    first_free_b = !first_on_u[1] && !first_on_w[1];
+    step_new[0] = first_free_a ? 2'd0 : (first_free_b ? 2'd1 : 2'd2);
+    first_new = first_free_a ? first[0] : (first_free_b ? first[1] : first[2]);
+    step_orient[0] = !(first_free_a ? first_on_w[2] : (first_free_b ? first_on_w[0] : first_on_w[1]));
 
-    // new vertex n and the vertex two places after it
-    assign free_a = a != edge_u[k] && a != edge_w[k];
-    assign free_b = b != edge_u[k] && b != edge_w[k];
-    assign step_new[k] = free_a ? 2'd0 : (free_b ? 2'd1 : 2'd2);
-    assign new_slot = free_a ? a : (free_b ? b : c);
-    assign after_new = free_a ? c : (free_b ? a : b);
-    assign step_orient[k] = after_new != edge_w[k];
+    middle_u = !first_member ? edge_u_q : (step_cont[0] ? edge_w_q : first[1]);
+    middle_w = !first_member ? edge_w_q : (step_cont[0] ? first_new : first[2]);
+    middle_ok = !first_member ? edge_ok_q : (step_cont[0] || first[1] != first[2]);
 
-    assign edge_u[k+1] = !member ? edge_u[k] : (step_cont[k] ? edge_w[k] : b);
-    assign edge_w[k+1] = !member ? edge_w[k] : (step_cont[k] ? new_slot : c);
-    assign edge_ok[k+1] = !member ? edge_ok[k] : (step_cont[k] || b != c);
+    // second position, against each value the middle edge can take
+    for (int corner = 0; corner < 3; corner++) begin
+      second_on[corner][0] = second[corner] == edge_u_q;
+      second_on[corner][1] = second[corner] == edge_w_q;
+      second_on[corner][2] = second[corner] == first[0];
+      second_on[corner][3] = second[corner] == first[1];
+      second_on[corner][4] = second[corner] == first[2];
+      second_on_new[corner] = first_free_a ? second_on[corner][2]
+                            : (first_free_b ? second_on[corner][3] : second_on[corner][4]);
+      second_on_u[corner] = !first_member ? second_on[corner][0]
+                          : (step_cont[0] ? second_on[corner][1] : second_on[corner][3]);
+      second_on_w[corner] = !first_member ? second_on[corner][1]
+                          : (step_cont[0] ? second_on_new[corner] : second_on[corner][4]);
+    end
+    step_cont[1] = strips && second_member && middle_ok
+                && second[0] != second[1] && second[1] != second[2] && second[0] != second[2]
+                && |second_on_u && |second_on_w;
+    second_free_a = !second_on_u[0] && !second_on_w[0];
+    second_free_b = !second_on_u[1] && !second_on_w[1];
+    step_new[1] = second_free_a ? 2'd0 : (second_free_b ? 2'd1 : 2'd2);
+    second_new = second_free_a ? second[0] : (second_free_b ? second[1] : second[2]);
+    step_orient[1] = !(second_free_a ? second_on_w[2] : (second_free_b ? second_on_w[0] : second_on_w[1]));
+
+    edge_u_next = !second_member ? middle_u : (step_cont[1] ? middle_w : second[1]);
+    edge_w_next = !second_member ? middle_w : (step_cont[1] ? second_new : second[2]);
+    edge_ok_next = !second_member ? middle_ok : (step_cont[1] || second[1] != second[2]);
   end
 
   // a new job starts without a last edge
@@ -128,11 +167,11 @@ module tpk_pack_chain (
     if (rst || start) begin
       edge_ok_q <= 1'b0;
     end else if (running_q) begin
-      edge_ok_q <= edge_ok[2];
+      edge_ok_q <= edge_ok_next;
     end
     if (running_q) begin
-      edge_u_q <= edge_u[2];
-      edge_w_q <= edge_w[2];
+      edge_u_q <= edge_u_next;
+      edge_w_q <= edge_w_next;
     end
   end
 

@@ -145,13 +145,25 @@ module tpk_pack_fit (
     s2_verts_q <= s1_verts_q;
   end
 
-  // stage 3: record width
+  // stage 3: record width, with three times every width formed beside
+  // the compare
+  logic [1:0] widest_axis;
   logic [4:0] widest;
   logic [2:0][4:0] used_width;
+  logic [2:0][5:0] triple;
+  logic [5:0] total;
 
-  assign widest = (s2_width_q[0] >= s2_width_q[1] && s2_width_q[0] >= s2_width_q[2]) ? s2_width_q[0]
-                : (s2_width_q[1] >= s2_width_q[2] ? s2_width_q[1] : s2_width_q[2]);
+  assign widest_axis = (s2_width_q[0] >= s2_width_q[1] && s2_width_q[0] >= s2_width_q[2]) ? 2'd0
+                     : (s2_width_q[1] >= s2_width_q[2] ? 2'd1 : 2'd2);
+  assign widest = s2_width_q[widest_axis];
   assign used_width = same_width ? {widest, widest, widest} : s2_width_q;
+
+  for (genvar a = 0; a < 3; a++) begin : g_triple
+    assign triple[a] = {s2_width_q[a], 1'b0} + {1'b0, s2_width_q[a]};
+  end
+
+  assign total = same_width ? triple[widest_axis]
+               : {1'b0, s2_width_q[0]} + {1'b0, s2_width_q[1]} + {1'b0, s2_width_q[2]};
 
   logic [1:0] s3_set_q;
   logic [1:0] s3_kind_q;
@@ -174,7 +186,7 @@ module tpk_pack_fit (
     s3_set_q <= s2_set_q;
     s3_kind_q <= s2_kind_q;
     s3_width_q <= used_width;
-    s3_total_q <= {1'b0, used_width[0]} + {1'b0, used_width[1]} + {1'b0, used_width[2]};
+    s3_total_q <= total;
     s3_base_q <= s2_base_q;
     s3_axis_q <= s2_axis_q;
     s3_verts_less_one_q <= s2_verts_less_one_q;

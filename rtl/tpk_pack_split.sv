@@ -2,7 +2,8 @@
 // cut at the median key on its longest axis: a sweep of the working set
 // copies that axis of every slot, one key is summed per cycle, and each
 // new key is ranked against the earlier ones. Otherwise the first half in
-// strip order goes left. The halves are then sent back as two jobs.
+// strip order, which the caller keeps ready per set, goes left. The
+// halves are then sent back as two jobs.
 module tpk_pack_split (
   input  logic             clk,
   input  logic             rst,
@@ -13,6 +14,7 @@ module tpk_pack_split (
   input  logic [11:0]      cand_mask,
   input  logic [3:0]       cand_tris,
   input  logic [1:0]       cand_axis,
+  input  logic [11:0]      cand_first,
   input  logic             granted,
   input  logic             sweep_valid,
   input  logic             sweep_last,
@@ -45,25 +47,29 @@ module tpk_pack_split (
   logic [1:0] axis_q;
   logic [11:0] left_q;
 
-  // first half in strip order
-  logic [11:0] order_left;
-
-  always_comb begin
-    logic [3:0] seen;
-    seen = '0;
-    for (int i = 0; i < 12; i++) begin
-      order_left[i] = cand_mask[i] && seen < {1'b0, cand_tris[3:1]};
-      seen = seen + {3'd0, cand_mask[i]};
-    end
-  end
-
-  // slots of the leaf, taken when the sweep starts, so that other jobs
-  // can use the front while the keys are summed
+  // Slots of the leaf, taken when the sweep starts, so that other jobs
+  // can use the front while the keys are summed. They rotate by one
+  // position per key, and the three slots of the next position are held
+  // decoded, so that the code select starts from flip-flops.
   logic [11:0][11:0] slots_q;
+  logic [2:0][15:0] pick_q;
+  logic [11:0] next_slots;
 
   always_ff @(posedge clk) begin
     if (state_q == SWEEP_REQ && granted) begin
       slots_q <= start_slots;
+    end else if (state_q == KEYS) begin
+      slots_q <= {slots_q[0], slots_q[11:1]};
+    end
+  end
+
+  assign next_slots = state_q == KEYS ? slots_q[1] : slots_q[0];
+
+  always_ff @(posedge clk) begin
+    if (state_q == SWEEP_RUN || state_q == KEYS) begin
+      for (int corner = 0; corner < 3; corner++) begin
+        pick_q[corner] <= 16'd1 << next_slots[4*corner+:4];
+      end
     end
   end
 
@@ -90,16 +96,22 @@ module tpk_pack_split (
   logic [3:0] key_index_q;
   logic key_member_q;
   logic [17:0] key_q;
-  logic [11:0] at;
+  logic [2:0][15:0] corner_code;
   logic [17:0] key;
   logic key_clk;
-  logic [15:0][11:0] slot_table;
   logic [15:0] mask_table;
 
-  assign slot_table = {48'd0, slots_q};
+  always_comb begin
+    corner_code = '0;
+    for (int corner = 0; corner < 3; corner++) begin
+      for (int slot = 0; slot < 16; slot++) begin
+        corner_code[corner] = corner_code[corner] | (axis_code_q[slot] & {16{pick_q[corner][slot]}});
+      end
+    end
+  end
+
   assign mask_table = {4'd0, mask_q};
-  assign at = slot_table[count_q];
-  assign key = {2'd0, axis_code_q[at[3:0]]} + {2'd0, axis_code_q[at[7:4]]} + {2'd0, axis_code_q[at[11:8]]};
+  assign key = {2'd0, corner_code[0]} + {2'd0, corner_code[1]} + {2'd0, corner_code[2]};
 
   tpk_clock_gate u_key_gate (
     .clk         (clk),
@@ -215,7 +227,7 @@ module tpk_pack_split (
       mask_q <= cand_mask;
       half_q <= cand_tris;
       axis_q <= cand_axis;
-      left_q <= order_left;
+      left_q <= cand_first;
     end
     if (state_q == MEDIAN) begin
       left_q <= median_left;

@@ -29,6 +29,67 @@ module tpk_packer
   localparam logic [1:0] KIND_LEFT = 2'd2;
   localparam logic [1:0] KIND_RIGHT = 2'd3;
 
+  // the first members of a mask, half of them rounded down
+  function automatic logic [11:0] first_half(input logic [11:0] mask, input logic [2:0] half);
+    logic [3:0] seen;
+    seen = '0;
+    for (int i = 0; i < 12; i++) begin
+      first_half[i] = mask[i] && seen < {1'b0, half};
+      seen = seen + {3'd0, mask[i]};
+    end
+  endfunction
+
+  // Local index of every slot: the anchor first, then the other used
+  // slots in ascending order. Counted per group of four and then across
+  // groups, which keeps the adder chain short.
+  function automatic logic [15:0][3:0] local_index(input logic [15:0] used, input logic [3:0] anchor);
+    logic [15:0] others;
+    logic [2:0][2:0] group_count;
+    logic [3:0][3:0] group_base;
+    logic [1:0] ahead;
+    others = used & ~(16'd1 << anchor);
+    for (int g = 0; g < 3; g++) begin
+      group_count[g] = 3'(others[4*g]) + 3'(others[4*g+1]) + 3'(others[4*g+2]) + 3'(others[4*g+3]);
+    end
+    group_base[0] = 4'd1;
+    group_base[1] = 4'd1 + 4'(group_count[0]);
+    group_base[2] = 4'd1 + 4'(group_count[0]) + 4'(group_count[1]);
+    group_base[3] = 4'd1 + 4'(group_count[0]) + 4'(group_count[1]) + 4'(group_count[2]);
+    for (int slot = 0; slot < 16; slot++) begin
+      ahead = '0;
+      for (int j = 0; j < slot % 4; j++) begin
+        ahead = ahead + 2'(others[4*(slot/4)+j]);
+      end
+      local_index[slot] = 4'(slot) == anchor ? 4'd0 : group_base[slot/4] + 4'(ahead);
+    end
+  endfunction
+
+  // used slots, anchor slot and member count of a job
+  function automatic logic [15:0] used_slots(input tri_t [MAX_TRIS-1:0] tris, input logic [11:0] mask);
+    used_slots = '0;
+    for (int i = 0; i < MAX_TRIS; i++) begin
+      if (mask[i]) begin
+        used_slots = used_slots | (16'd1 << tris[i].slot[0]) | (16'd1 << tris[i].slot[1]) | (16'd1 << tris[i].slot[2]);
+      end
+    end
+  endfunction
+
+  function automatic logic [3:0] anchor_slot(input tri_t [MAX_TRIS-1:0] tris, input logic [11:0] mask);
+    anchor_slot = '0;
+    for (int i = MAX_TRIS - 1; i >= 0; i--) begin
+      if (mask[i]) begin
+        anchor_slot = tris[i].slot[0];
+      end
+    end
+  endfunction
+
+  function automatic logic [3:0] member_count(input logic [11:0] mask);
+    member_count = '0;
+    for (int i = 0; i < MAX_TRIS; i++) begin
+      member_count = member_count + 4'(mask[i]);
+    end
+  endfunction
+
   // configuration, static while a leaf is inside
   logic [7:0] format_q;
   logic median_q;
@@ -68,6 +129,7 @@ module tpk_packer
 
   // block descriptors, one per set
   logic [11:0] desc_mask [SETS];
+  logic [11:0] desc_first [SETS];
   logic [15:0] desc_used [SETS];
   logic [3:0] desc_anchor_slot [SETS];
   logic [3:0] desc_tris [SETS];
@@ -249,11 +311,13 @@ module tpk_packer
   logic [3:0] group_present;
   logic [3:0] group_anchor_slot;
 
+  // A split job issues its groups in order, so its count is the group,
+  // and its issue does not wait on the whole-leaf group choice.
   assign fetch_out = fetch_valid_q[2];
-  assign split_issue = issue_valid && job_kind_q != KIND_FULL;
+  assign split_issue = job_active_q && job_kind_q != KIND_FULL && job_delay_q == 2'd0;
   assign group_valid = fetch_out || split_issue;
   assign group_set = fetch_out ? fetch_set_q[2] : job_set_q;
-  assign group_index = fetch_out ? fetch_group_q[2] : issue_group;
+  assign group_index = fetch_out ? fetch_group_q[2] : job_count_q;
   assign group_first = fetch_out ? fetch_first_q[2] : issue_first;
   assign group_last = fetch_out ? fetch_last_q[2] : issue_last;
   assign group_kind = fetch_out ? KIND_FULL : job_kind_q;
@@ -265,19 +329,19 @@ module tpk_packer
   // job starts: a split job first, then assembly, then a whole leaf
   logic split_port_busy_after;
   logic fetch_empty;
+  logic full_ready;
   logic full_start;
   logic start_valid;
   logic [1:0] start_set;
   logic [1:0] start_kind;
-  tri_t [MAX_TRIS-1:0] start_tri;
   logic [11:0] start_mask;
 
   assign split_port_busy_after = job_active_q && job_kind_q != KIND_FULL && !front_done;
   assign fetch_empty = fetch_valid_q == 3'd0;
   assign split_start = split_req_valid && !job_active_q && fetch_empty && !asm_port_busy_after;
   assign asm_start = desc_ready_q[asm_ptr_q] && asm_can_start && !split_port_busy_after && !split_start;
-  assign full_start = !split_start && !split_hold && (!job_active_q || front_done)
-                   && set_used_q[start_ptr_q] && !set_started_q[start_ptr_q];
+  assign full_ready = !split_hold && (!job_active_q || front_done) && set_used_q[start_ptr_q] && !set_started_q[start_ptr_q];
+  assign full_start = !split_start && full_ready;
   assign start_valid = split_start || full_start;
 
   // every start needs a free front; clock gates open on this early superset
@@ -286,7 +350,6 @@ module tpk_packer
   assign front_may_start = !job_active_q || job_count_q == 2'd3;
   assign start_set = split_start ? split_ptr_q : start_ptr_q;
   assign start_kind = split_start ? split_req_kind : KIND_FULL;
-  assign start_tri = set_tri[start_set];
 
   // a half waits two cycles with its reads, so that its chain (six
   // cycles) is done before its fit test
@@ -294,37 +357,32 @@ module tpk_packer
 
   assign start_delay = (split_start && split_req_kind != KIND_SWEEP) ? 2'd2 : 2'd0;
 
-  always_comb begin
-    for (int i = 0; i < MAX_TRIS; i++) begin
-      start_mask[i] = split_start ? split_req_mask[i] : start_tri[i].valid;
-    end
-  end
-
-  // used slots, anchor and counts of the starting job
+  // Both candidate jobs are summed up side by side from their own sets,
+  // and split_start, which depends on the block output, only picks one.
+  tri_t [MAX_TRIS-1:0] split_tri;
+  tri_t [MAX_TRIS-1:0] full_tri;
+  logic [11:0] full_mask;
+  logic [11:0][11:0] split_slots;
+  logic [11:0][11:0] full_slots;
   logic [11:0][11:0] start_slots;
   logic [15:0] start_used;
   logic [3:0] start_anchor_slot;
   logic [3:0] start_tris;
 
-  always_comb begin
-    logic found;
-    start_used = '0;
-    start_anchor_slot = '0;
-    start_tris = '0;
-    found = 1'b0;
-    for (int i = 0; i < MAX_TRIS; i++) begin
-      start_slots[i] = {start_tri[i].slot[2], start_tri[i].slot[1], start_tri[i].slot[0]};
-      if (start_mask[i]) begin
-        start_used = start_used | (16'd1 << start_tri[i].slot[0]) | (16'd1 << start_tri[i].slot[1])
-                   | (16'd1 << start_tri[i].slot[2]);
-        start_tris = start_tris + 4'd1;
-        if (!found) begin
-          start_anchor_slot = start_tri[i].slot[0];
-        end
-        found = 1'b1;
-      end
-    end
+  assign split_tri = set_tri[split_ptr_q];
+  assign full_tri = set_tri[start_ptr_q];
+
+  for (genvar i = 0; i < MAX_TRIS; i++) begin : g_start_tri
+    assign full_mask[i] = full_tri[i].valid;
+    assign split_slots[i] = {split_tri[i].slot[2], split_tri[i].slot[1], split_tri[i].slot[0]};
+    assign full_slots[i] = {full_tri[i].slot[2], full_tri[i].slot[1], full_tri[i].slot[0]};
   end
+
+  assign start_mask = split_start ? split_req_mask : full_mask;
+  assign start_slots = split_start ? split_slots : full_slots;
+  assign start_used = split_start ? used_slots(split_tri, split_req_mask) : used_slots(full_tri, full_mask);
+  assign start_anchor_slot = split_start ? anchor_slot(split_tri, split_req_mask) : anchor_slot(full_tri, full_mask);
+  assign start_tris = split_start ? member_count(split_req_mask) : member_count(full_mask);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -379,7 +437,7 @@ module tpk_packer
   logic [11:0][1:0] chain_new;
   logic [3:0] chain_count;
 
-  assign chain_start = start_valid && start_kind != KIND_SWEEP;
+  assign chain_start = split_start ? split_req_kind != KIND_SWEEP : full_ready;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -503,6 +561,7 @@ module tpk_packer
     .cand_mask     (desc_mask[split_ptr_q]),
     .cand_tris     (desc_tris[split_ptr_q]),
     .cand_axis     (desc_axis_q[split_ptr_q]),
+    .cand_first    (desc_first[split_ptr_q]),
     .granted       (split_start),
     .sweep_valid   (group_valid && group_kind == KIND_SWEEP),
     .sweep_last    (group_last),
@@ -524,6 +583,7 @@ module tpk_packer
     logic chain_here;
     logic anchor_here;
     logic fit_here;
+    logic start_here_q;
     logic leaf_clk;
     logic desc_clk;
     logic [7:0] seq_q;
@@ -531,6 +591,7 @@ module tpk_packer
     logic [CAUSE_BITS-1:0] cause_q;
     tri_t [MAX_TRIS-1:0] tri_q;
     logic [11:0] mask_q;
+    logic [11:0] first_q;
     logic [15:0] used_q;
     logic [3:0] anchor_slot_q;
     logic [3:0] tris_q;
@@ -545,7 +606,8 @@ module tpk_packer
     logic [8:0] base_q;
 
     assign accept_here = leaf_fire && accept_ptr_q == 2'(s);
-    assign start_here = start_valid && start_kind != KIND_SWEEP && start_set == 2'(s);
+    assign start_here = split_start ? split_req_kind != KIND_SWEEP && split_ptr_q == 2'(s)
+                                    : full_ready && start_ptr_q == 2'(s);
     assign chain_here = chain_done && chain_set == 2'(s);
     assign anchor_here = group_valid && group_kind != KIND_SWEEP && group_set == 2'(s)
                       && group_anchor_slot[3:2] == group_index;
@@ -586,10 +648,20 @@ module tpk_packer
 
     tpk_clock_gate u_desc_gate (
       .clk         (clk),
-      .enable      (front_may_start || chain_here || anchor_here || fit_here || rst),
+      .enable      (front_may_start || start_here_q || chain_here || anchor_here || fit_here || rst),
       .test_enable (test_en),
       .gated_clk   (desc_clk)
     );
+
+    // the first half in strip order follows a cycle after the mask, in
+    // case the leaf overflows and is split in order
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        start_here_q <= 1'b0;
+      end else begin
+        start_here_q <= start_here;
+      end
+    end
 
     always_ff @(posedge desc_clk) begin
       if (start_here) begin
@@ -597,6 +669,9 @@ module tpk_packer
         used_q <= start_used;
         anchor_slot_q <= start_anchor_slot;
         tris_q <= start_tris;
+      end
+      if (start_here_q) begin
+        first_q <= first_half(mask_q, tris_q[3:1]);
       end
       if (chain_here) begin
         cont_q <= chain_cont;
@@ -620,6 +695,7 @@ module tpk_packer
     assign set_cause[s] = cause_q;
     assign set_tri[s] = tri_q;
     assign desc_mask[s] = mask_q;
+    assign desc_first[s] = first_q;
     assign desc_used[s] = used_q;
     assign desc_anchor_slot[s] = anchor_slot_q;
     assign desc_tris[s] = tris_q;
@@ -718,16 +794,21 @@ module tpk_packer
     end
   end
 
-  // used slots and anchor of the next set to assemble, a cycle early, so
-  // that the local index table at the start of assembly starts from flops
+  // Used slots and anchor of the next set to assemble, a cycle early, and
+  // its local index table a cycle after them. Assembly starts at least four
+  // cycles after its pointer moves and more than ten after a job writes the
+  // set, so both shadows have settled by then.
   logic [15:0] asm_used_q;
   logic [3:0] asm_anchor_slot_q;
+  logic [15:0][3:0] asm_local_q;
 
   always_ff @(posedge clk) begin
     asm_used_q <= desc_used[asm_ptr_q];
     asm_anchor_slot_q <= desc_anchor_slot[asm_ptr_q];
+    asm_local_q <= local_index(asm_used_q, asm_anchor_slot_q);
     if (!rst && asm_start) begin
-      assert (asm_used_q == desc_used[asm_ptr_q] && asm_anchor_slot_q == desc_anchor_slot[asm_ptr_q])
+      assert (asm_used_q == desc_used[asm_ptr_q] && asm_anchor_slot_q == desc_anchor_slot[asm_ptr_q]
+              && asm_local_q == local_index(desc_used[asm_ptr_q], desc_anchor_slot[asm_ptr_q]))
         else $error("packer: assembly shadow is stale");
     end
   end
@@ -747,6 +828,7 @@ module tpk_packer
     .start_mask        (desc_mask[asm_ptr_q]),
     .start_used        (asm_used_q),
     .start_anchor_slot (asm_anchor_slot_q),
+    .start_local       (asm_local_q),
     .start_anchor      (desc_anchor[asm_ptr_q]),
     .start_verts       (desc_verts[asm_ptr_q]),
     .start_tris        (desc_tris[asm_ptr_q]),
