@@ -48,3 +48,26 @@ pictures:
 	mkdir -p $(TPK_OUT)/pictures
 	TPK_DEF=$(PLACED_DEF) TPK_LEFS="$(TECH_LEFS)" TPK_PICTURES=$(TPK_OUT)/pictures QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -exit $(PROJECT)/scripts/pictures.tcl
+
+# verification
+.PHONY: model cases-check bench bench-signoff reset-x ci test
+
+model:
+	python3 -m pytest -q tests/test_model.py
+
+cases-check:
+	python3 tests/gen_cases.py --check
+
+bench:
+	bash scripts/run_bench.sh
+
+bench-signoff:
+	signoff run signoff/lytham_tpk.toml --only lock,design,bench --out $(BUILD)/signoff/function
+
+reset-x:
+	bash tools/reset_x_check.sh
+
+# the README's test command: what CI runs on every landing
+ci: model cases-check bench-signoff reset-x synth place check-floorplan early eqcheck
+
+test: ci

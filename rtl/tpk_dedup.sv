@@ -23,7 +23,9 @@ module tpk_dedup
 );
 
   localparam int BANKS = 8;
-  localparam int DEPTH = 8;
+  // Ten entries, not the eight that a queue model asks for, because the
+  // registered ready keeps two entries in reserve for beats in flight.
+  localparam int DEPTH = 10;
   localparam int CONTEXTS = 4;
 
   // A read can only name the slot of an earlier beat, so the filter and the
