@@ -555,6 +555,64 @@ if {[llength $enable_faults]} {
   pass scan_en "buffer tree to $reached scan enables, widest net $widest loads"
 }
 
+# macros legal: placed, inside the die, on the manufacturing grid, apart
+set die [$block getDieArea]
+set grid [[[ord::get_db] getTech] getManufacturingGrid]
+set legal_faults {}
+foreach inst $macros {
+  set box [$inst getBBox]
+  if {![$inst isPlaced]} {
+    lappend legal_faults "[$inst getName] is not placed"
+  }
+  if {[$box xMin] < [$die xMin] || [$box yMin] < [$die yMin] || [$box xMax] > [$die xMax] || [$box yMax] > [$die yMax]} {
+    lappend legal_faults "[$inst getName] reaches outside the die"
+  }
+  lassign [$inst getOrigin] x y
+  if {$grid > 0 && ($x % $grid != 0 || $y % $grid != 0)} {
+    lappend legal_faults "[$inst getName] is off the manufacturing grid"
+  }
+}
+for {set i 0} {$i < [llength $macros]} {incr i} {
+  set a [[lindex $macros $i] getBBox]
+  for {set j [expr {$i + 1}]} {$j < [llength $macros]} {incr j} {
+    set b [[lindex $macros $j] getBBox]
+    if {[$a xMin] < [$b xMax] && [$b xMin] < [$a xMax] && [$a yMin] < [$b yMax] && [$b yMin] < [$a yMax]} {
+      lappend legal_faults "[[lindex $macros $i] getName] overlaps [[lindex $macros $j] getName]"
+    }
+  }
+}
+if {[llength $legal_faults]} {
+  foreach fault $legal_faults {
+    fail legality $fault
+  }
+} else {
+  pass legality "[llength $macros] macros placed inside the die, on the grid, without overlap"
+}
+
+# every supply pin of every instance on a supply net
+set unconnected 0
+set first_unconnected ""
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    set type [[$iterm getMTerm] getSigType]
+    if {$type != "POWER" && $type != "GROUND"} {
+      continue
+    }
+    set net [$iterm getNet]
+    if {$net == "NULL" || ![$net isSpecial] || [$net getSigType] != $type} {
+      incr unconnected
+      if {$first_unconnected == ""} {
+        set first_unconnected "[$inst getName]/[[$iterm getMTerm] getName]"
+      }
+    }
+  }
+}
+if {$unconnected} {
+  fail supply "$unconnected supply pins on no supply net of their kind, first $first_unconnected"
+} else {
+  pass supply "every supply pin of every instance on its supply net"
+}
+
 if {$failures} {
   puts "check_floorplan: FAILED, $failures faults in $::env(TPK_DEF)"
   exit 1
