@@ -3,7 +3,8 @@ Design review
 
 The plan was reviewed before design work by reviewers who had no part in
 it, working concrete cases through it. A second reading of the plan
-against the requirements added cases 14 to 18. Each row gives the failing
+against the requirements added cases 14 to 18, and writing the reference
+model found case 19. Each row gives the failing
 case, its severity, the fix and the test or run that covers it. A run
 named here is a testbench run (``+test=NAME``) or a flow run recorded in
 ``runs/``.
@@ -29,8 +30,9 @@ named here is a testbench run (``+test=NAME``) or a flow run recorded in
      - Four-entry bank queues lose the rate when positions repeat, because
        copies of a position share a bank (4.05 to 4.36 cycles a leaf).
      - High, throughput
-     - Eight-entry queues; the higher lane of a same-beat pair on one entry
-       makes no bank access.
+     - Deeper queues (ten entries, since the registered ready keeps two in
+       reserve); the higher lane of a same-beat pair on one entry makes no
+       bank access.
      - Run ``workload`` prints ``FIGURE cycles_per_leaf``, at most 4.0.
    * - 3
      - The probe took seven cycles with a flip-flop before every macro
@@ -137,3 +139,12 @@ named here is a testbench run (``+test=NAME``) or a flow run recorded in
      - Medium, compression and model mismatch
      - A 12-bit neighbour mask per edge.
      - Run ``edges`` (three triangles on one edge).
+   * - 19
+     - With the seed XORed into the code, address and signature are linear
+       in it, so two codes share an entry under every seed or under none:
+       the seed changed no output bit.
+     - Medium, a setting without effect
+     - The mix also folds in the neighbouring code bit where the seed has a
+       one; it stays one to one, so the exact confirm still holds.
+     - Run ``dedup`` (collision pairs built for each of two seeds); model
+       self-tests.

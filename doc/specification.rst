@@ -140,10 +140,15 @@ compression but never merges two codes.
 
 Two vertices of one beat on the same entry are ordered by lane: the lowest
 makes the one bank access and the others compare against it or against
-its read data. Bank queues of eight entries, strictly in order per bank,
+its read data. Bank queues of ten entries, strictly in order per bank,
 hold conflicting requests, so a read always sees every earlier write to
 its entry. Copies of a position always land in one bank, so the queues are
-sized for repeats rather than for uniform hashing. Four leaf contexts
+sized for repeats rather than for uniform hashing. A queue model needs
+eight entries; two more cover the beats in flight behind the registered
+ready. An equal address and signature fix every bit of the mixed code but
+bits 0 and 11, which can only differ together, so the exact confirm
+compares bit 11 of the stored slot's mixed code, one flip-flop per slot
+rather than 48. Four leaf contexts
 hold the filter, code table and slot assembly; every probe carries its
 2-bit context, and a context is freed only after its leaf's last probe has
 passed the exact compare, so a late read never meets a younger leaf's
@@ -182,7 +187,12 @@ them in two cycles, and both halves go back into the fit loop, left
 first, with the right halves waiting on a small stack. The split depth
 bounds median splits. Below it a half that still overflows is split by
 strip order, so every leaf terminates, since one triangle always fits
-(109 + 20 + 2 x 51 = 231 bits).
+(109 + 20 + 2 x 51 = 231 bits). In fact any seven triangles fit
+(109 + 7 x 20 + 15 x 51 = 1014 bits), so only a whole leaf of eight or
+more triangles can overflow and both its halves always fit: there is one
+split level at most, the stack holds one right half, and the split depth
+only chooses between a median split (depth 1 or more) and an order split
+(depth 0).
 
 Continuation is recomputed for each block because a split can separate a
 triangle from the one it followed in the leaf's strip: a block that kept
@@ -375,10 +385,28 @@ the same 50 ps.
 Size
 ----
 
-The planned size is about 82,000 placed instances at ``LANES`` = 4, of
-which the lanes were estimated at about 58,000. The first synthesis
-decides; its count per unit is recorded in the run records, and this
-section is corrected to it rather than the function cut or padded.
+The plan estimated about 82,000 placed instances at ``LANES`` = 4. The
+first synthesis gave 147,002 cells (34,654 of them registers) and 22,150
+um² of standard cells, so the planned size is corrected to about 150,000
+synthesized cells and about 165,000 placed instances with scan, taps and
+repair. The lanes are about 10,000 cells each, under their estimate; the
+dedup (31,000), the packer (40,000), the leaf input (19,000) and the
+strip former (11,000) are each two to five times theirs, mostly in
+registers that the plan's structure needs: leaf contexts, bank queues,
+working sets, the block register and the input skid buffers. The count
+per unit is in the run records.
+
+``LANES`` stays at 4, since fewer lanes cannot sustain a leaf every four
+cycles and a fifth is never fed. At this size a whole sign-off run is
+beyond the size known to fit this machine's memory in one level, which
+the first full pass has to settle.
+
+The outline follows from the count. With the synthesized cell area
+raised by 16% for scan, the clock tree, hold and repair, the free area of
+the L after macros and halos is sized for 62%. That gives a square
+bounding box of 293.76 um, with the notch from x = 176.256 um and
+y = 162.0 um, and an L of 70,762 um². At placement the cells fill 58.0% of
+the L's free area and 59.3% of the rows.
 
 Verification
 ------------
