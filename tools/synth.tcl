@@ -39,7 +39,8 @@ if {$keep_units} {
 read_rtl -top $top {*}$rtl_files
 read_sdc -read_dir /opt/signoff $sdc_file
 
-synthesize
+# the inner stages only guide the equivalence check
+synthesize -stages $out_dir/stages
 
 write_netlist $out_dir/$top.v
 report_cell_usage > $out_dir/$top.stat

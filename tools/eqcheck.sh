@@ -1,0 +1,170 @@
+#!/usr/bin/env bash
+# Equivalence of the placed and synthesized netlists with the RTL
+# usage: tools/eqcheck.sh OUT_DIR TECH_DIR SYNTH_DIR RESULTS_DIR THREADS RTL_FILES..
+set -euo pipefail
+
+if [ $# -lt 6 ]; then
+  echo "usage: tools/eqcheck.sh OUT_DIR TECH_DIR SYNTH_DIR RESULTS_DIR THREADS RTL_FILES.." >&2
+  exit 2
+fi
+out_dir=$1
+tech_dir=$2
+synth_dir=$3
+results_dir=$4
+threads=$5
+shift 5
+rtl_files=("$@")
+
+top=lytham_tpk
+budget_seconds=600
+placed_db=$results_dir/3_place.odb
+synth_netlist=$synth_dir/$top.v
+stages=$synth_dir/run/stages
+
+fail() {
+  echo "eqcheck.sh: $*" >&2
+  exit 2
+}
+
+# inputs of one synthesis run and the layout built from it
+for file in "$placed_db" "$synth_netlist" "$stages/hints.lec" "$tech_dir/slow.libs"; do
+  [ -e "$file" ] || fail "missing $file"
+done
+cmp -s "$synth_dir/run/$top.v" "$synth_netlist" \
+  || fail "the stages in $stages come from another synthesis run than $synth_netlist"
+cmp -s "$results_dir/1_2_yosys.v" "$synth_netlist" \
+  || fail "$placed_db was built from another synthesized netlist; run make place first"
+
+# eqcheck refuses paths through symbolic links and inputs in its own folder,
+# so it runs in the real path with its inputs in in/.
+mkdir -p "$out_dir"
+out_dir=$(realpath "$out_dir")
+stages=$(realpath "$stages")
+rm -rf "$out_dir/in" "$out_dir/placed" "$out_dir/synthesized"
+mkdir -p "$out_dir/in"
+cd "$out_dir"
+start=$SECONDS
+
+# placed netlist, without the scan outputs that the RTL ties low
+cat > in/write_placed.tcl <<EOF
+read_db $placed_db
+set removed 0
+foreach bterm [[ord::get_db_block] getBTerms] {
+  if {[string match {scan_out\[*} [\$bterm getName]]} {
+    odb::dbBTerm_destroy \$bterm
+    incr removed
+  }
+}
+puts "scan outputs removed: \$removed"
+write_verilog in/placed.v
+EOF
+laypnr -exit -no_init in/write_placed.tcl > in/write_placed.log 2>&1 \
+  || { cat in/write_placed.log; fail "laypnr could not write the placed netlist"; }
+grep -q '^scan outputs removed: 16$' in/write_placed.log \
+  || { cat in/write_placed.log; fail "the placed netlist does not have exactly 16 scan outputs"; }
+
+cp "$synth_netlist" in/synthesized.v
+
+# references, the one for the synthesized netlist with every port
+lib_args=()
+while read -r lib; do
+  [ -n "$lib" ] && lib_args+=(--lib "$lib")
+done < "$tech_dir/slow.libs"
+gatesyn ref --top $top "${lib_args[@]}" --threads "$threads" --findings in/ref.findings \
+  -o in/ref.v "${rtl_files[@]}" > in/ref.log 2>&1 \
+  || { tail -20 in/ref.log; fail "gatesyn could not write the reference"; }
+gatesyn ref --top $top "${lib_args[@]}" --threads "$threads" --remove-port scan_out \
+  -o in/ref_no_scan.v "${rtl_files[@]}" > in/ref_no_scan.log 2>&1 \
+  || { tail -20 in/ref_no_scan.log; fail "gatesyn could not write the reference without scan outputs"; }
+
+liberty_list=$(sed "/^$/d; s/.*/'&'/" "$tech_dir/slow.libs" | paste -sd, | sed 's/,/, /g')
+
+# Registers are free (mode replace), since the reference names its registers
+# by cell and the netlist holds about 4% fewer register bits. The stages of
+# synthesis guide the search, and without them no proof was found.
+run_check() {
+  local name=$1 reference=$2 netlist=$3
+  mkdir -p "$name"
+  cat > "$name/job.yaml" <<EOF
+input_paths:
+  - ['in/$reference', 'in/$reference.boxes']
+  - ['in/$netlist', 'in/$reference.boxes']
+verilog_design1_top: '$top'
+verilog_design2_top: '$top'
+liberty_files: [$liberty_list]
+mode: replace
+golden_x: free
+coarse_cells: true
+clock: ['core_clk', 'ring_clk']
+control_rule: off
+constants: {scan_en: 0}
+hints: ['$stages']
+report_json: $name/report.json
+log_file: $name/eqcheck.log
+threads: $threads
+budget_wall_s: $budget_seconds
+EOF
+  local check_start=$SECONDS status=0
+  eqcheck --config "$name/job.yaml" > "$name/eqcheck.out" 2>&1 || status=$?
+  echo "$status" > "$name/status"
+  echo "$((SECONDS - check_start))" > "$name/seconds"
+}
+
+run_check placed ref_no_scan.v placed.v
+run_check synthesized ref.v synthesized.v
+
+# summary, passing only on exit 0 with tap cells alone dropped
+python3 - "$out_dir" "$((SECONDS - start))" <<'EOF'
+import json
+import re
+import sys
+from pathlib import Path
+
+out_dir = Path(sys.argv[1])
+total_seconds = sys.argv[2]
+passed = True
+
+for name in ("placed", "synthesized"):
+    folder = out_dir / name
+    status = int((folder / "status").read_text())
+    seconds = (folder / "seconds").read_text().strip()
+    netlist = (out_dir / "in" / f"{name}.v").read_text()
+    taps = len(re.findall(r"^ TAPCELL_\S+ ", netlist, re.M))
+    print(f"== {name} netlist: eqcheck exit {status} in {seconds} s")
+    report_path = folder / "report.json"
+    if not report_path.exists():
+        print(f"   no report; the end of {folder / 'eqcheck.out'}:")
+        print("".join((folder / "eqcheck.out").read_text().splitlines(True)[-15:]))
+        passed = False
+        continue
+
+    report = json.loads(report_path.read_text())
+    counted = report["counted"]
+    print(f"   verdict: {report['verdict']} {report.get('why') or ''}")
+    print(f"   claim: {report['claim']}")
+    print(f"   compared: {counted['outputs_compared']} output bits, "
+          f"{counted['box_pins_compared']} macro pins, "
+          f"register bits {counted['stores'][0]} in the RTL and {counted['stores'][1]} in the netlist")
+    dropped = counted["instances_dropped"]
+    if dropped != [0, taps]:
+        print(f"   dropped instances {dropped} are not exactly the {taps} tap cells")
+        passed = False
+    if status != 0 or report["verdict"] != "EQUIVALENT":
+        print(f"   see {folder / 'eqcheck.log'}")
+        passed = False
+
+print("== left out")
+print("   scan_out of the placed netlist (the chains), and scan shifting, since scan_en is held at 0")
+print("   glitches on clocks and resets, and the core_clk and ring_clk crossings (control_rule off)")
+print("   contents of the 20 memory macros, which are compared at their pins")
+print("   power-up values: the RTL may start in whatever state matches the netlist")
+timing = [line.split(" ", 1)[1] for line in (out_dir / "in/ref.findings").read_text().splitlines()
+          if line.startswith("timing ")]
+if timing:
+    print("   reads where the simulator and synthesis differ (proved as synthesis reads them):")
+    for line in timing:
+        print(f"     {line}")
+
+print(f"== equivalence {'PROVED' if passed else 'NOT PROVED'} in {total_seconds} s")
+sys.exit(0 if passed else 1)
+EOF
