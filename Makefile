@@ -71,3 +71,8 @@ reset-x:
 ci: model cases-check bench-signoff reset-x synth place check-floorplan early eqcheck
 
 test: ci
+
+# placed and synthesized netlists against the RTL
+.PHONY: eqcheck
+eqcheck: place
+	bash $(PROJECT)/tools/eqcheck.sh $(TPK_OUT)/equivalence $(TECH_DIR) $(SYNTH_DIR) $(RESULTS) $(FLOW_THREADS) $(RTL_FILES)
