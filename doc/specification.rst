@@ -104,10 +104,13 @@ Quantizer lanes
 
 Each lane computes three axis codes in six stages: the binary32 subtract
 rounded toward zero in two, the 24 x 24 significand product in two, round
-and saturate in one, and an output register. The product is a Dadda tree
-(the reference document on the Dadda multiplier, sections "Description"
-and "Algorithm example"), reducing column heights through 19, 13, 9, 6, 4,
-3 and 2 before one carry-propagate adder. Rounding adds one half at the
+and saturate in one, and an output register. The product recodes the
+reciprocal's significand into radix-4 Booth digits a cycle early, which
+leaves 13 partial-product rows, and reduces them with a Dadda tree (the
+reference document on the Dadda multiplier, sections "Description" and
+"Algorithm example") through column heights 9, 6, 4, 3 and 2 before one
+carry-propagate adder; the pipeline register sits after the third
+reduction step. Rounding adds one half at the
 integer point of the exact product and truncates, after a subtraction
 that was itself truncated. This makes the code shift-invariant, which is
 what lets neighbouring leaves on a common grid decode shared vertices

@@ -1,8 +1,9 @@
 // Binary32 difference a - b rounded toward zero, over two cycles, for positive
-// differences only. The first cycle orders the operands by magnitude and
-// aligns the smaller significand with a guard and a sticky bit, and the second
-// adds or subtracts, normalizes and truncates. Subnormal inputs count as zero,
-// and a difference that is not positive, or is subnormal, comes out as zero.
+// differences only. Subnormal inputs count as zero, and a difference that is
+// not positive, or is subnormal, comes out as zero. The first cycle orders the
+// operands by sign and exponent and aligns the smaller significand with a
+// guard and a sticky bit, and the second adds or subtracts, normalizes and
+// truncates.
 module tpk_fp_sub (
   input  logic        clk,
   input  logic [31:0] a,
@@ -15,41 +16,60 @@ module tpk_fp_sub (
   // flush subnormals
   logic a_zero;
   logic b_zero;
-  logic [30:0] a_magnitude;
-  logic [30:0] b_magnitude;
   logic a_negative;
   logic b_negative;
+  logic [23:0] a_significand;
+  logic [23:0] b_significand;
 
   assign a_zero = (a[30:23] == 8'd0);
   assign b_zero = (b[30:23] == 8'd0);
-  assign a_magnitude = a_zero ? 31'd0 : a[30:0];
-  assign b_magnitude = b_zero ? 31'd0 : b[30:0];
   assign a_negative = a[31] && !a_zero;
   assign b_negative = b[31] && !b_zero;
+  assign a_significand = a_zero ? 24'd0 : {1'b1, a[22:0]};
+  assign b_significand = b_zero ? 24'd0 : {1'b1, b[22:0]};
 
-  // order by magnitude
-  logic a_greater;
-  logic same;
+  // Where the signs differ the magnitudes add. Otherwise the operand that
+  // must be larger for a positive difference goes in front, and a wrong
+  // guess shows up in the second cycle as a negative or zero result.
+  logic subtract;
+  logic [8:0] ahead;
+  logic [8:0] behind;
+  logic swap;
+
+  assign subtract = (a_negative == b_negative);
+  assign ahead = {1'b0, a[30:23]} - {1'b0, b[30:23]};
+  assign behind = {1'b0, b[30:23]} - {1'b0, a[30:23]};
+  assign swap = subtract ? a_negative : ahead[8];
+
+  // An addition is positive when a is the positive operand. A subtraction is
+  // positive only if the front operand has the larger exponent, or an equal
+  // one and the larger significand, which the second cycle checks.
+  logic front_smaller;
   logic positive;
-  logic [30:0] larger;
-  logic [30:0] smaller;
 
-  assign a_greater = (a_magnitude > b_magnitude);
-  assign same = (a_magnitude == b_magnitude);
-  assign positive = a_negative ? (b_negative && !a_greater && !same) : (b_negative || a_greater);
-  assign larger = a_greater ? a_magnitude : b_magnitude;
-  assign smaller = a_greater ? b_magnitude : a_magnitude;
+  assign front_smaller = a_negative ? behind[8] : ahead[8];
+  assign positive = subtract ? !front_smaller : !a_negative;
+
+  logic [7:0] larger_exponent;
+  logic [23:0] larger_significand;
+  logic [23:0] smaller_significand;
+
+  assign larger_exponent = swap ? b[30:23] : a[30:23];
+  assign larger_significand = swap ? b_significand : a_significand;
+  assign smaller_significand = swap ? a_significand : b_significand;
 
   // A distance past 31 still leaves the leading one inside the 55 bits, so
   // capping the shift keeps the sticky bit right.
-  logic [7:0] distance;
+  logic [4:0] ahead_shift;
+  logic [4:0] behind_shift;
   logic [4:0] shift;
   logic [54:0] shifted;
   logic [25:0] aligned;
 
-  assign distance = larger[30:23] - smaller[30:23];
-  assign shift = (distance > 8'd31) ? 5'd31 : distance[4:0];
-  assign shifted = {smaller[30:23] != 8'd0, smaller[22:0], 31'd0} >> shift;
+  assign ahead_shift = (ahead[7:5] != 3'd0) ? 5'd31 : ahead[4:0];
+  assign behind_shift = (behind[7:5] != 3'd0) ? 5'd31 : behind[4:0];
+  assign shift = swap ? behind_shift : ahead_shift;
+  assign shifted = {smaller_significand, 31'd0} >> shift;
   assign aligned = {shifted[54:30], |shifted[29:0]};
 
   logic positive_q;
@@ -60,9 +80,9 @@ module tpk_fp_sub (
 
   always_ff @(posedge clk) begin
     positive_q <= positive;
-    add_q <= a_negative ^ b_negative;
-    larger_exponent_q <= larger[30:23];
-    larger_significand_q <= {larger[30:23] != 8'd0, larger[22:0]};
+    add_q <= !subtract;
+    larger_exponent_q <= larger_exponent;
+    larger_significand_q <= larger_significand;
     aligned_q <= aligned;
   end
 
@@ -77,8 +97,7 @@ module tpk_fp_sub (
   // normalize and truncate
   logic [4:0] leading_zeros;
   logic [23:0] truncated;
-  logic signed [9:0] result_exponent;
-  logic overflow;
+  logic [7:0] result_exponent;
 
   always_comb begin
     leading_zeros = 5'd0;
@@ -90,17 +109,27 @@ module tpk_fp_sub (
   end
 
   assign truncated = 24'((sum << leading_zeros) >> 3);
-  assign result_exponent = $signed({2'b00, larger_exponent_q}) + 10'sd1 - $signed({5'd0, leading_zeros});
-  assign overflow = (result_exponent > 10'sd254);
+  assign result_exponent = larger_exponent_q + 8'd1 - {3'b000, leading_zeros};
 
-  // An overflowing sum truncates to the largest finite number.
+  // A subtraction in the wrong order leaves a negative or zero sum. Underflow
+  // and overflow are read from the exponent and the count directly, so that
+  // they need not wait for the exponent arithmetic. An overflowing sum
+  // truncates to the largest finite number.
+  logic cancelled;
+  logic underflow;
+  logic overflow;
+
+  assign cancelled = !add_q && (sum[26] || (sum[25:0] == 26'd0));
+  assign underflow = ({3'b000, leading_zeros} > larger_exponent_q);
+  assign overflow = add_q && sum[26] && (larger_exponent_q >= 8'd254);
+
   logic zero_q;
   logic [7:0] exponent_q;
   logic [23:0] significand_q;
 
   always_ff @(posedge clk) begin
-    zero_q <= !positive_q || (result_exponent < 10'sd1);
-    exponent_q <= overflow ? 8'd254 : result_exponent[7:0];
+    zero_q <= !positive_q || cancelled || underflow;
+    exponent_q <= overflow ? 8'd254 : result_exponent;
     significand_q <= overflow ? 24'hFFFFFF : truncated;
   end
 

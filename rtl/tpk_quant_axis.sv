@@ -38,27 +38,28 @@ module tpk_quant_axis (
 
   logic [1:0] usable_q;
   logic [7:0] recip_exponent_q [2];
-  logic [22:0] recip_fraction_q [2];
+  logic [22:0] recip_fraction_q;
 
   always_ff @(posedge clk) begin
     usable_q <= {usable_q[0], usable};
     recip_exponent_q[0] <= reciprocal[30:23];
     recip_exponent_q[1] <= recip_exponent_q[0];
-    recip_fraction_q[0] <= reciprocal[22:0];
-    recip_fraction_q[1] <= recip_fraction_q[0];
+    recip_fraction_q <= reciprocal[22:0];
   end
 
-  // product, stages 3 and 4
+  // Product, stages 3 and 4. The multiplier takes the reciprocal's fraction
+  // a cycle ahead of the difference and registers its Booth digits in
+  // stage 2.
   logic [47:30] product;
 
   tpk_dadda24 #(
-    .CUT  (5),
+    .CUT  (3),
     .DROP (30)
   ) u_multiply (
-    .clk     (clk),
-    .a       (difference_significand),
-    .b       ({1'b1, recip_fraction_q[1]}),
-    .product (product)
+    .clk        (clk),
+    .a          (difference_significand),
+    .b_fraction (recip_fraction_q),
+    .product    (product)
   );
 
   // With ed + er = 15 the code is the product's top 17 bits rounded, so the
