@@ -259,14 +259,24 @@ module tpk_leaf_input
   // table contents
   always_ff @(posedge clk) begin
     if (vtx_take) begin
-      for (int r = 0; r < 4; r++) begin
-        table_gid_q[vtx_table][4*vtx_index_q[1:0] + r] <= vtx_head_data[VTX_REC_BITS*r + 96 +: 24];
+      // Constant slots only: a write at a computed offset becomes a shift
+      // whose unused bits the sign-off reader leaves undefined.
+      for (int b = 0; b < 4; b++) begin
+        if (vtx_index_q[1:0] == 2'(b)) begin
+          for (int r = 0; r < 4; r++) begin
+            table_gid_q[vtx_table][4*b + r] <= vtx_head_data[VTX_REC_BITS*r + 96 +: 24];
+          end
+        end
       end
       if (vtx_index_q == 3'd0) begin
         table_valid_q[vtx_table] <= {12'd0, vtx_rec_valid};
         table_leaf_q[vtx_table] <= vtx_head_data[VTX_LEAF_LSB +: LEAF_ID_BITS];
       end else begin
-        table_valid_q[vtx_table][4*vtx_index_q[1:0] +: 4] <= vtx_rec_valid;
+        for (int b = 1; b < 4; b++) begin
+          if (vtx_index_q[1:0] == 2'(b)) begin
+            table_valid_q[vtx_table][4*b +: 4] <= vtx_rec_valid;
+          end
+        end
       end
     end
     if (vtx_pop && vtx_head_last) begin

@@ -74,8 +74,11 @@ module tpk_writer
     return !accept && (write_block_next - beat_next[8:1]) < 8'(SLOTS) && !wanted;
   endfunction
 
-  assign in_ready_if_ready = next_in_ready(1'b1);
-  assign in_ready_if_stalled = next_in_ready(1'b0);
+  // always_comb, unlike assign, also wakes on what the function reads
+  always_comb begin
+    in_ready_if_ready = next_in_ready(1'b1);
+    in_ready_if_stalled = next_in_ready(1'b0);
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
