@@ -52,6 +52,7 @@ export PLACE_DENSITY = 0.66
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export TNS_END_PERCENT = 100
+export POST_RESIZE_TCL = $(TPK_ROOT)/flow/place_repair.tcl
 
 # M8 and M9 need a resistance before the final report
 export PRE_FINAL_REPORT_TCL = $(TPK_ROOT)/flow/upper_rc.tcl

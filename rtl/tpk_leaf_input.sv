@@ -334,6 +334,7 @@ module tpk_leaf_input
   logic s1_wait_q;
   logic [7:0] s1_seq_q;
   logic [LEAF_ID_BITS-1:0] s1_leaf_q;
+  logic [LEAF_ID_BITS-1:0] s1_beat_leaf_q;
   logic [CAUSE_BITS-1:0] s1_cause_q;
   logic s1_move;
 
@@ -378,13 +379,6 @@ module tpk_leaf_input
     end
   end
 
-  // leaf id check against both tables, selected afterwards
-  logic [1:0] leaf_differs;
-
-  for (genvar t = 0; t < 2; t++) begin : g_leaf_check
-    assign leaf_differs[t] = tri_head[TRI_LEAF_LSB +: LEAF_ID_BITS] != table_leaf_q[t];
-  end
-
   // table release when the triangle leaf ends
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -426,8 +420,8 @@ module tpk_leaf_input
       s1_wait_q <= !tri_head_last && (tri_index_q == 3'd3);
       s1_seq_q <= tri_seq_q;
       s1_leaf_q <= table_leaf_q[cause_table_q];
+      s1_beat_leaf_q <= tri_head[TRI_LEAF_LSB +: LEAF_ID_BITS];
       s1_cause_q <= table_cause_q[cause_table_q];
-      s1_cause_q[CAUSE_LEAF] <= table_cause_q[cause_table_q][CAUSE_LEAF] || leaf_differs[cause_table_q];
     end
   end
 
@@ -477,6 +471,9 @@ module tpk_leaf_input
     end
     s1_cause = s1_cause_q | cause_acc_q;
     s1_cause[CAUSE_ID] = s1_cause[CAUSE_ID] || missing;
+    // The leaf id is compared here rather than at the lookup, because the
+    // skid head behind it is already late there.
+    s1_cause[CAUSE_LEAF] = s1_cause[CAUSE_LEAF] || s1_beat_leaf_q != s1_leaf_q;
     s1_cause[CAUSE_TRIS] = s1_cause[CAUSE_TRIS] || (s1_wait_q && extra_q);
     s1_cause[CAUSE_EMPTY] = s1_last_q && !any_tri_q && !(|s1_tri_valid_q);
   end

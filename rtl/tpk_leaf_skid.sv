@@ -52,8 +52,25 @@ module tpk_leaf_skid #(
     end
   end
 
+  // The data select drives every bit of the head, so each group of 32
+  // bits takes its own copy of the read pointer.
+  localparam int SELECT_COPIES = (WIDTH + 31) / 32;
+
+  logic [SELECT_COPIES-1:0] select_q;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      select_q <= '0;
+    end else if (pop) begin
+      select_q <= ~select_q;
+    end
+  end
+
   assign head_valid = valid_q[read_q];
-  assign head_data = entry_q[read_q];
+
+  for (genvar i = 0; i < WIDTH; i++) begin : g_head
+    assign head_data[i] = select_q[i / 32] ? entry_q[1][i] : entry_q[0][i];
+  end
 
   // at most one entry in use after this cycle, with and without a push
   assign room_if_idle = !(&valid_q) || pop;

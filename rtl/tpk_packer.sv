@@ -29,13 +29,28 @@ module tpk_packer
   localparam logic [1:0] KIND_LEFT = 2'd2;
   localparam logic [1:0] KIND_RIGHT = 2'd3;
 
-  // the first members of a mask, half of them rounded down
-  function automatic logic [11:0] first_half(input logic [11:0] mask, input logic [2:0] half);
-    logic [3:0] seen;
-    seen = '0;
-    for (int i = 0; i < 12; i++) begin
-      first_half[i] = mask[i] && seen < {1'b0, half};
-      seen = seen + {3'd0, mask[i]};
+  // The first members of a mask, half of them rounded down, are marked in
+  // two steps. group_room counts how many of the half are left for each
+  // group of four slots once the groups below it are served, and
+  // first_half then marks that many members within each group.
+  function automatic logic [2:0][2:0] group_room(input logic [11:0] mask, input logic [2:0] half);
+    logic [2:0] low;
+    logic [3:0] below;
+    low = 3'(mask[0]) + 3'(mask[1]) + 3'(mask[2]) + 3'(mask[3]);
+    below = 4'(low) + 4'(mask[4]) + 4'(mask[5]) + 4'(mask[6]) + 4'(mask[7]);
+    group_room[0] = half;
+    group_room[1] = half > low ? half - low : 3'd0;
+    group_room[2] = {1'b0, half} > below ? 3'(half - below[2:0]) : 3'd0;
+  endfunction
+
+  function automatic logic [11:0] first_half(input logic [11:0] mask, input logic [2:0][2:0] room);
+    logic [1:0] ahead;
+    for (int g = 0; g < 3; g++) begin
+      ahead = '0;
+      for (int j = 0; j < 4; j++) begin
+        first_half[4*g+j] = mask[4*g+j] && {1'b0, ahead} < room[g];
+        ahead = ahead + 2'(mask[4*g+j]);
+      end
     end
   endfunction
 
@@ -348,17 +363,19 @@ module tpk_packer
   logic front_may_start;
 
   assign front_may_start = !job_active_q || job_count_q == 2'd3;
-  assign start_set = split_start ? split_ptr_q : start_ptr_q;
-  assign start_kind = split_start ? split_req_kind : KIND_FULL;
+  assign start_set = split_req_valid ? split_ptr_q : start_ptr_q;
+  assign start_kind = split_req_valid ? split_req_kind : KIND_FULL;
 
   // a half waits two cycles with its reads, so that its chain (six
   // cycles) is done before its fit test
   logic [1:0] start_delay;
 
-  assign start_delay = (split_start && split_req_kind != KIND_SWEEP) ? 2'd2 : 2'd0;
+  assign start_delay = (split_req_valid && split_req_kind != KIND_SWEEP) ? 2'd2 : 2'd0;
 
-  // Both candidate jobs are summed up side by side from their own sets,
-  // and split_start, which depends on the block output, only picks one.
+  // Both candidate jobs are summed up side by side from their own sets.
+  // A split request holds back every whole-leaf start, so the request
+  // alone picks the data, and split_start, which depends on the block
+  // output, reaches only the enables.
   tri_t [MAX_TRIS-1:0] split_tri;
   tri_t [MAX_TRIS-1:0] full_tri;
   logic [11:0] full_mask;
@@ -378,11 +395,11 @@ module tpk_packer
     assign full_slots[i] = {full_tri[i].slot[2], full_tri[i].slot[1], full_tri[i].slot[0]};
   end
 
-  assign start_mask = split_start ? split_req_mask : full_mask;
-  assign start_slots = split_start ? split_slots : full_slots;
-  assign start_used = split_start ? used_slots(split_tri, split_req_mask) : used_slots(full_tri, full_mask);
-  assign start_anchor_slot = split_start ? anchor_slot(split_tri, split_req_mask) : anchor_slot(full_tri, full_mask);
-  assign start_tris = split_start ? member_count(split_req_mask) : member_count(full_mask);
+  assign start_mask = split_req_valid ? split_req_mask : full_mask;
+  assign start_slots = split_req_valid ? split_slots : full_slots;
+  assign start_used = split_req_valid ? used_slots(split_tri, split_req_mask) : used_slots(full_tri, full_mask);
+  assign start_anchor_slot = split_req_valid ? anchor_slot(split_tri, split_req_mask) : anchor_slot(full_tri, full_mask);
+  assign start_tris = split_req_valid ? member_count(split_req_mask) : member_count(full_mask);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -584,6 +601,8 @@ module tpk_packer
     logic anchor_here;
     logic fit_here;
     logic start_here_q;
+    logic first_due_q;
+    logic [2:0][2:0] room_q;
     logic leaf_clk;
     logic desc_clk;
     logic [7:0] seq_q;
@@ -606,8 +625,8 @@ module tpk_packer
     logic [8:0] base_q;
 
     assign accept_here = leaf_fire && accept_ptr_q == 2'(s);
-    assign start_here = split_start ? split_req_kind != KIND_SWEEP && split_ptr_q == 2'(s)
-                                    : full_ready && start_ptr_q == 2'(s);
+    assign start_here = (split_start && split_req_kind != KIND_SWEEP && split_ptr_q == 2'(s))
+                     || (full_ready && start_ptr_q == 2'(s));
     assign chain_here = chain_done && chain_set == 2'(s);
     assign anchor_here = group_valid && group_kind != KIND_SWEEP && group_set == 2'(s)
                       && group_anchor_slot[3:2] == group_index;
@@ -648,18 +667,24 @@ module tpk_packer
 
     tpk_clock_gate u_desc_gate (
       .clk         (clk),
-      .enable      (front_may_start || start_here_q || chain_here || anchor_here || fit_here || rst),
+      .enable      (front_may_start || start_here_q || first_due_q || chain_here || anchor_here || fit_here || rst),
       .test_enable (test_en),
       .gated_clk   (desc_clk)
     );
 
-    // the first half in strip order follows a cycle after the mask, in
-    // case the leaf overflows and is split in order
+    // The first half in strip order follows two cycles after the mask, in
+    // case the leaf overflows and is split in order. It is read only after
+    // the fit test of the whole leaf, many cycles later.
     always_ff @(posedge clk) begin
       if (rst) begin
         start_here_q <= 1'b0;
+        first_due_q <= 1'b0;
       end else begin
         start_here_q <= start_here;
+        first_due_q <= start_here_q;
+        // compared with !== so that the unknown state before reset passes
+        assert ((start_here && (start_here_q || first_due_q)) !== 1'b1)
+          else $error("packer: set started again before its first half is marked");
       end
     end
 
@@ -671,7 +696,10 @@ module tpk_packer
         tris_q <= start_tris;
       end
       if (start_here_q) begin
-        first_q <= first_half(mask_q, tris_q[3:1]);
+        room_q <= group_room(mask_q, tris_q[3:1]);
+      end
+      if (first_due_q) begin
+        first_q <= first_half(mask_q, room_q);
       end
       if (chain_here) begin
         cont_q <= chain_cont;
@@ -785,6 +813,7 @@ module tpk_packer
       if (chain_start) begin
         assert (!chain_busy[chain_turn_q]) else $error("packer: chain unit still busy");
       end
+      assert (!(split_req_valid && full_ready)) else $error("packer: whole-leaf start beside a split request");
       if (split_issue) begin
         assert (!asm_port_active) else $error("packer: set port claimed twice");
       end
