@@ -53,6 +53,7 @@ define stage_inputs
 2_2_floorplan_macro.odb: $(PROJECT)/flow/macros.tcl
 2_4_floorplan_pdn.odb: $(PROJECT)/flow/pdn.tcl $(PROJECT)/flow/scan_swap.tcl
 3_1_place_gp_skip_io.odb: $(PROJECT)/flow/scan_stitch.tcl
+3_4_place_resized.odb: $(PROJECT)/flow/place_repair.tcl
 3_2_place_iop.odb: $(PROJECT)/flow/pins.tcl
 endef
 export stage_inputs
