@@ -3,7 +3,7 @@ Runs
 
 Placed timing is at SS 0.63 V 100 C after detailed placement, with ideal
 clocks, placement parasitics, 5% derates and 27 ps uncertainty, before
-the clock tree and before any timing repair. Hold is the worst hold slack
+the clock tree; only the last run has a timing repair after placement. Hold is the worst hold slack
 at SS. No run has reached global routing, so overflow and router DRC
 figures do not exist yet.
 
@@ -51,5 +51,16 @@ figures do not exist yet.
      - 149,085
      - 26,562
 
+   * - ``04_placement_repair`` (CI flow)
+     - a426e18
+     - detailed placement, with repair
+     - +22.0 (worst slack)
+     - 0
+     - +40.5
+     - not routed
+     - not routed
+     - 150,640
+     - 26,774
+
 Records: ``01_first_synthesis.rst`` (cell count per unit and the lane
-count), ``02_first_placement.rst``, ``03_placed_timing.rst``.
+count), ``02_first_placement.rst``, ``03_placed_timing.rst``, ``04_placement_repair.rst``.

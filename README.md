@@ -18,22 +18,22 @@ sign-off run come next. What is open is listed below and in
 
 ## Targets and results
 
-Figures are from the CI flow run on commit `c88f0ca` unless a row says
+Figures are from the CI flow run on commit `a426e18` unless a row says
 otherwise; the run records in `runs/` give the reports they come from.
 
 | Target | Specification | Result | Run |
 | --- | --- | --- | --- |
-| Core clock, SS 0.63 V 100 C | 909 ps | placed WNS -103.9 ps, TNS -2,252 ps (ideal clocks, before the clock tree and any repair) | `runs/03_placed_timing.rst` |
-| Placed timing before routing | within 5% of the period (-45 ps) | missed (open) | `runs/03_placed_timing.rst` |
+| Core clock, SS 0.63 V 100 C | 909 ps | placed worst setup slack +22.0 ps, TNS 0, hold +40.5 ps (ideal clocks, before the clock tree) | `runs/04_placement_repair.rst` |
+| Placed timing before routing | within 5% of the period (-45 ps) | met at placement (+22.0 ps) | `runs/04_placement_repair.rst` |
 | Throughput without splits | one leaf every 4 cycles | 4.02 cycles per leaf (open) | testbench `+test=workload` |
 | Testbench | every run passes | 11 of 12 runs pass | `make bench-signoff` |
-| Equivalence of the placed netlist with the RTL | proved | proved in 57 s (scan held off) | `make eqcheck` |
+| Equivalence of the placed netlist with the RTL | proved | proved (scan held off) | `make eqcheck` |
 | Early sign-off on the placed design | lock, sdc, constrained, exceptions, taps | all pass in both modes | `make early` |
-| Size | about 82,000 placed instances (plan) | 149,085 synthesized cells, 35,825 registers; planned size corrected | `runs/01_first_synthesis.rst` |
-| Utilization of the L after macros and halos | 62% | 59.3% at placement (60.6% of the rows) | `make check-floorplan` |
+| Size | about 82,000 placed instances (plan) | 150,640 synthesized cells, 35,924 registers; planned size corrected | `runs/01_first_synthesis.rst` |
+| Utilization of the L after macros and halos | 62% | 59.8% at placement (61.1% of the rows) | `make check-floorplan` |
 | Outline | L, notch 40% x 45% at north-east | 293.76 x 293.76 um box, L of 70,762 um² | `flow/outline.mk` |
-| Vt | RVT and LVT only, zero SLVT | 0 SLVT, 28,705 LVT and 139,997 RVT instances placed | `scripts/tech_setup.py` |
-| Scan | full scan, 16 chains | 35,825 scan flops in 16 chains, ring_clk on its own | `make check-floorplan` |
+| Vt | RVT and LVT only, zero SLVT | 0 SLVT, 27,731 LVT and 143,937 RVT instances placed | `scripts/tech_setup.py` |
+| Scan | full scan, 16 chains | 35,924 scan flops in 16 chains, ring_clk on its own | `make check-floorplan` |
 | Routing, IR drop, DRC, LVS, hold | sign-off | not run yet | |
 
 ## Using it
@@ -85,7 +85,6 @@ signoff/lytham_tpk.toml` counts as signed off.
   reader flattens it now passes every other run.)
 - Coverage, gate-level simulation and every layout check after placement
   have not been run.
-- Placed timing: see the table.
 - Clock tree, routing, GDS and the whole sign-off run have not been run.
 - The cell count is about 1.8 times the planned size, and above the size
   at which a whole sign-off run is known to fit this machine's memory.
