@@ -12,7 +12,7 @@ PLACED_DEF := $(TPK_OUT)/place/lytham_tpk.def
 
 export FLOW_HOME ?= /opt/orfs/flow
 
-.PHONY: all tech synth outline floorplan place check-floorplan early pictures
+.PHONY: all tech synth outline floorplan place cts route final check-floorplan early pictures
 
 all: place
 
@@ -36,6 +36,12 @@ outline: synth
 floorplan: tech orfs-floorplan
 
 place: tech orfs-place
+
+cts: tech orfs-cts
+
+route: tech orfs-route
+
+final: tech orfs-final
 
 check-floorplan:
 	TPK_DEF=$(PLACED_DEF) TPK_LEFS="$(TECH_LEFS)" TPK_CONFIG=$(PROJECT)/flow/config.mk TPK_OUTLINE=$(OUTLINE) \

@@ -56,3 +56,13 @@ export POST_RESIZE_TCL = $(TPK_ROOT)/flow/place_repair.tcl
 
 # M8 and M9 need a resistance before the final report
 export PRE_FINAL_REPORT_TCL = $(TPK_ROOT)/flow/upper_rc.tcl
+
+# clock tree: macros off the tree builder's nets and back on the register
+# tree after it, then the constraints again and timing repair
+export PRE_CTS_TCL = $(TPK_ROOT)/flow/cts_pre.tcl
+export POST_CTS_TCL = $(TPK_ROOT)/flow/cts_post.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export TPK_SDC_FILE = $(TPK_ROOT)/constraints/lytham_tpk.sdc
+export TPK_MACRO_CLOCK_BUFFER = BUFx4_ASAP7_75t_L
+export HOLD_SLACK_MARGIN = 10
+export SETUP_SLACK_MARGIN = 0

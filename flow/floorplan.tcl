@@ -10,11 +10,12 @@ set die_x [$die xMax]
 set die_y [$die yMax]
 puts "floorplan: notch x > [expr {$notch_x / double($dbu)}], y > [expr {$notch_y / double($dbu)}]"
 
-# rows stop at the notch
+# Rows stop at the notch. The row just under the notch line stops there
+# too, because the notch's obstructions take its upper supply rail.
 set trimmed 0
 foreach row [$block getRows] {
   set box [$row getBBox]
-  if {[$box yMax] <= $notch_y || [$box xMax] <= $notch_x} {
+  if {[$box yMax] < $notch_y || [$box xMax] <= $notch_x} {
     continue
   }
   set name [$row getName]

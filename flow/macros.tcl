@@ -64,7 +64,10 @@ proc place_pair {west east x y} {
 
 # north band of the west arm: strip staging at the west end, dedup banks east of it
 set top_y [expr {$die_height - $ram64_height}]
-set lower_y [expr {$die_height - 2 * $ram64_height}]
+# The lower macro's top pin lies at its edge, so the two rows are kept
+# apart or the router shorts it to the upper macro's supply pin.
+set stack_gap 2.16
+set lower_y [expr {$die_height - 2 * $ram64_height - $stack_gap}]
 set columns [list \
   [lrange $strip 0 1] [lrange $strip 2 3] \
   [lrange $dedup 0 1] [lrange $dedup 2 3] \

@@ -1,4 +1,6 @@
-# Scan chains, stitched by location after the first global placement.
+# Scan chains, stitched by location after the first global placement, and
+# again after the clock tree with the flops of each leaf clock net together
+# (flow/cts_post.tcl).
 # Chain 15 holds the ring_clk flops; chains 0 to 14 share the core_clk flops
 # in horizontal bands, each running east in its lower half and back west in
 # its upper half, so that both ends lie near the scan pins on the west edge.
@@ -118,25 +120,92 @@ if {![llength $core_flops] || ![llength $ring_flops]} {
   error "scan_stitch: [llength $core_flops] core_clk and [llength $ring_flops] ring_clk scan flops"
 }
 
-# east along the lower half of a band, back west along the upper half
-proc serpentine {flops} {
-  set by_y [lsort -integer -index 2 $flops]
-  set half [expr {[llength $by_y] / 2}]
-  set lower [lsort -integer -index 1 [lrange $by_y 0 [expr {$half - 1}]]]
-  set upper [lsort -integer -decreasing -index 1 [lrange $by_y $half end]]
-  lmap entry [concat $lower $upper] { lindex $entry 0 }
+# Units of the walk: each flop alone after global placement; once the clock
+# tree stands (::tpk_scan_by_clock), the flops of one leaf clock net
+# together at their centre, so that a chain leaves a leaf net as seldom as
+# possible and most shift paths see only that net's skew.
+proc scan_units {flops} {
+  if {![info exists ::tpk_scan_by_clock] || !$::tpk_scan_by_clock} {
+    return [lmap entry $flops { list [list $entry] [lindex $entry 1] [lindex $entry 2] }]
+  }
+  set groups [dict create]
+  foreach entry $flops {
+    dict lappend groups [[[lindex $entry 0] findITerm CLK] getNet] $entry
+  }
+  set units {}
+  dict for {net members} $groups {
+    set x 0
+    set y 0
+    foreach entry $members {
+      incr x [lindex $entry 1]
+      incr y [lindex $entry 2]
+    }
+    set count [llength $members]
+    lappend units [list $members [expr {$x / $count}] [expr {$y / $count}]]
+  }
+  return $units
 }
 
-set chains [dict create]
-set by_y [lsort -integer -index 2 $core_flops]
-set core_chains [expr {$chain_count - 1}]
-set total [llength $by_y]
-for {set chain 0} {$chain < $core_chains} {incr chain} {
-  set first [expr {$chain * $total / $core_chains}]
-  set last [expr {($chain + 1) * $total / $core_chains - 1}]
-  dict set chains $chain [serpentine [lrange $by_y $first $last]]
+proc unit_flops {units} {
+  set count 0
+  foreach unit $units {
+    incr count [llength [lindex $unit 0]]
+  }
+  return $count
 }
-dict set chains $ring_chain [serpentine $ring_flops]
+
+# east along the lower half of a band, back west along the upper half; the
+# flops of a unit in the direction of travel
+proc serpentine {units} {
+  set by_y [lsort -integer -index 2 $units]
+  set half [expr {[unit_flops $by_y] / 2}]
+  set lower {}
+  set upper {}
+  set count 0
+  foreach unit $by_y {
+    if {$count < $half} {
+      lappend lower $unit
+    } else {
+      lappend upper $unit
+    }
+    incr count [llength [lindex $unit 0]]
+  }
+  set order {}
+  foreach unit [lsort -integer -index 1 $lower] {
+    foreach entry [lsort -integer -index 1 [lindex $unit 0]] {
+      lappend order [lindex $entry 0]
+    }
+  }
+  foreach unit [lsort -integer -decreasing -index 1 $upper] {
+    foreach entry [lsort -integer -decreasing -index 1 [lindex $unit 0]] {
+      lappend order [lindex $entry 0]
+    }
+  }
+  return $order
+}
+
+# core_clk bands by flop count, a unit never split between two chains
+set chains [dict create]
+set units [lsort -integer -index 2 [scan_units $core_flops]]
+set core_chains [expr {$chain_count - 1}]
+set total [llength $core_flops]
+set chain 0
+set band {}
+set count 0
+foreach unit $units {
+  lappend band $unit
+  incr count [llength [lindex $unit 0]]
+  if {$chain < $core_chains - 1 && $count >= ($chain + 1) * $total / $core_chains} {
+    dict set chains $chain [serpentine $band]
+    set band {}
+    incr chain
+  }
+}
+dict set chains $chain [serpentine $band]
+if {$chain != $core_chains - 1} {
+  error "scan_stitch: $core_chains core_clk chains wanted, [expr {$chain + 1}] made"
+}
+dict set chains $ring_chain [serpentine [scan_units $ring_flops]]
 
 # A chain must not end on a synchronizer's first stage, or that stage would
 # drive a port besides the second stage.
@@ -154,13 +223,26 @@ dict for {chain members} $chains {
   dict set chains $chain $members
 }
 
-# stitch
+# stitch, with a list of every chain for the shift simulation
+set chain_list [open $::env(REPORTS_DIR)/scan_chains.txt w]
+puts $chain_list "# chain clock length first_flop last_flop, then the chain's flops from scan_in to scan_out"
+dict for {chain members} $chains {
+  set clock [expr {$chain == $ring_chain ? "ring_clk" : "core_clk"}]
+  puts $chain_list "chain $chain $clock [llength $members] [[lindex $members 0] getName] [[lindex $members end] getName]"
+  foreach inst $members {
+    puts $chain_list "  [$inst getName]"
+  }
+}
+close $chain_list
+
 dict for {chain members} $chains {
   set previous [port_net $block "scan_in\[$chain\]"]
   foreach inst $members {
     set scan_input [$inst findITerm SI]
-    if {[$scan_input getNet] ne "NULL"} {
+    set old_net [$scan_input getNet]
+    if {$old_net ne "NULL"} {
       $scan_input disconnect
+      remove_dead_driver $old_net
     }
     $scan_input connect $previous
     set previous [output_net $block $inst]

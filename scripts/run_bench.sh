@@ -5,7 +5,7 @@ set -euo pipefail
 
 cd "$(dirname "$0")/.."
 design=${DESIGN_JSON:-design.json}
-out=build/bench
+out=${BENCH_OUT:-build/bench}
 time_budget=40
 
 if [ ! -f "$design" ]; then
