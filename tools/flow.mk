@@ -55,6 +55,7 @@ define stage_inputs
 3_1_place_gp_skip_io.odb: $(PROJECT)/flow/scan_stitch.tcl
 3_4_place_resized.odb: $(PROJECT)/flow/place_repair.tcl
 3_2_place_iop.odb: $(PROJECT)/flow/pins.tcl
+4_1_cts.odb: $(PROJECT)/flow/cts_pre.tcl $(PROJECT)/flow/cts_post.tcl $(PROJECT)/flow/scan_stitch.tcl
 endef
 export stage_inputs
 
@@ -90,4 +91,15 @@ define write_def
 	fi
 endef
 
-.PHONY: synth-units orfs-inputs orfs-floorplan orfs-place
+orfs-cts: orfs-place
+	$(ORFS_MAKE) cts
+
+orfs-route: orfs-cts
+	$(ORFS_MAKE) route
+
+orfs-final: orfs-route
+	$(ORFS_MAKE) finish
+	$(call write_def,6_final.odb,$(TPK_OUT)/final/lytham_tpk.def)
+	cp $(RESULTS)/6_final.gds $(TPK_OUT)/final/lytham_tpk.gds
+
+.PHONY: synth-units orfs-inputs orfs-floorplan orfs-place orfs-cts orfs-route orfs-final
