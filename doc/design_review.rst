@@ -30,9 +30,11 @@ named here is a testbench run (``+test=NAME``) or a flow run recorded in
      - Four-entry bank queues lose the rate when positions repeat, because
        copies of a position share a bank (4.05 to 4.36 cycles a leaf).
      - High, throughput
-     - Deeper queues (ten entries, since the registered ready keeps two in
-       reserve); the higher lane of a same-beat pair on one entry makes no
-       bank access.
+     - Deeper queues (eleven entries, since the registered ready keeps
+       three in reserve); the higher lane of a same-beat pair on one entry
+       makes no bank access; a leaf leaves the dedup a fixed ten cycles
+       after its last beat, so that one slow bank does not cost the stream
+       a cycle for good.
      - Run ``workload`` prints ``FIGURE cycles_per_leaf``, at most 4.0.
    * - 3
      - The probe took seven cycles with a flip-flop before every macro

@@ -132,7 +132,8 @@ Vertex dedup
 
 Each vertex is hashed from its 48-bit code and the seed to a bank (3
 bits), an index (8 bits) and a 36-bit signature. A bank entry holds the
-signature, the vertex's global id and its local index. A per-leaf address
+signature and the vertex's local index. The plan also kept the global id
+there, but nothing reads it back, so it is left out. A per-leaf address
 filter in flip-flops (the 11-bit address of every entry that the leaf
 wrote) decides whether a probe reads or writes, so a probe makes at most
 one bank access. An untouched entry is written and the vertex keeps its
@@ -143,12 +144,13 @@ compression but never merges two codes.
 
 Two vertices of one beat on the same entry are ordered by lane: the lowest
 makes the one bank access and the others compare against it or against
-its read data. Bank queues of ten entries, strictly in order per bank,
+its read data. Bank queues of eleven entries, strictly in order per bank,
 hold conflicting requests, so a read always sees every earlier write to
 its entry. Copies of a position always land in one bank, so the queues are
 sized for repeats rather than for uniform hashing. A queue model needs
-eight entries; two more cover the beats in flight behind the registered
-ready. An equal address and signature fix every bit of the mixed code but
+eight entries. With the ready registered, a bank must keep room for a
+whole beat of four requests less the one pop before they land, so three
+more are needed. An equal address and signature fix every bit of the mixed code but
 bits 0 and 11, which can only differ together, so the exact confirm
 compares bit 11 of the stored slot's mixed code, one flip-flop per slot
 rather than 48. Four leaf contexts
@@ -159,6 +161,14 @@ codes. The probe takes six cycles without conflicts: hash; filter and
 crossbar into the flip-flops at the bank; SRAM access; read data
 captured; signature compare, code-table read and 48-bit compare; canonical
 slot out. An assertion in the RTL checks that bound.
+
+A leaf leaves the dedup a fixed ten cycles after its last beat rather than
+as soon as its reads are back. The strip former and the packer run at
+exactly one leaf every four cycles and cannot make up a leaf that a busy
+bank queue delayed, so a late leaf would otherwise cost the stream a cycle
+for good. With this hold a context is free sixteen cycles after the
+leaf's first beat, which is as long as four contexts allow at that rate.
+A read that comes back later than the hold still delays its leaf.
 
 Strip former
 ~~~~~~~~~~~~

@@ -156,7 +156,6 @@ module lytham_tpk
       .in_valid  (beat_valid && beat_ready),
       .in_ready  (lane_in_ready[lane]),
       .in_pos    (beat.pos[lane]),
-      .in_gid    (beat.gid[lane]),
       .in_box    (beat.box),
       .in_seq    (beat.seq),
       .in_beat   (beat.beat),

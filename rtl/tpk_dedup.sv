@@ -3,7 +3,8 @@
 // already wrote the probed entry. An untouched entry is written and the
 // record keeps its own slot, while a touched entry is read back and checked
 // against the leaf's code table before the record takes the stored slot.
-// Leaves leave in order once all their reads are back.
+// Leaves leave in order, once all their reads are back and a fixed time
+// after their last beat.
 module tpk_dedup
   import tpk_pkg::*;
 (
@@ -23,18 +24,29 @@ module tpk_dedup
 );
 
   localparam int BANKS = 8;
-  // Ten entries, not the eight that a queue model asks for, because the
-  // registered ready keeps two entries in reserve for beats in flight.
-  localparam int DEPTH = 10;
+  // Eleven entries, not the eight that a queue model asks for. The ready
+  // is registered, so a bank keeps room for a whole beat of four requests
+  // less the one pop before they land.
+  localparam int DEPTH = 11;
   localparam int CONTEXTS = 4;
+
+  // A leaf leaves its context a fixed time after its last beat rather than
+  // as soon as its reads are back. The strip former and the packer run at
+  // exactly one leaf every four cycles and cannot make up a late leaf, so a
+  // read held up in a bank queue would otherwise cost the stream for good.
+  // With this hold a context is free sixteen cycles after the leaf's first
+  // beat, which is as long as four contexts allow at one leaf every four
+  // cycles.
+  localparam int HOLD = 10;
 
   // A read can only name the slot of an earlier beat, so the filter and the
   // code table keep beats 0 to 2 alone.
   localparam int KEPT_SLOTS = 12;
 
-  // A write stores the entry {signature, gid, slot}. A read carries the same
-  // word with the low gid bits replaced by its tag, so that only those bits
-  // wait for the filter. Every first lane of a code holds a place in its bank
+  // A write stores the entry {signature, slot}; the upper bits of the bank
+  // word are written as zeros and never read. A read carries the signature
+  // and slot with its tag between them, so that only the tag waits for the
+  // filter. Every first lane of a code holds a place in its bank
   // queue, fixed on stage 1. A lane that needs no access there (a second code
   // on an address that its own beat writes) goes in as a read with an empty
   // mask, which costs a macro cycle and is dropped after the macro. The stamp
@@ -42,7 +54,6 @@ module tpk_dedup
   // synthesis.
   typedef struct packed {
     logic [35:0] signature;
-    logic [23:0] gid;
     logic [3:0]  slot;
   } entry_t;
 
@@ -54,7 +65,6 @@ module tpk_dedup
 
   typedef struct packed {
     logic [35:0] signature;
-    logic [16:0] gid;
     probe_tag_t  tag;
     logic [3:0]  slot;
   } probe_t;
@@ -64,7 +74,7 @@ module tpk_dedup
     logic        fresh;
     logic        write;
     logic [7:0]  index;
-    logic [63:0] data;
+    logic [46:0] data;
   } request_t;
 
   // free-running cycle count for the latency assertion
@@ -191,7 +201,6 @@ module tpk_dedup
   logic [1:0] s1_beat_q;
   logic [7:0] s1_stamp_q;
   logic [3:0][47:0] s1_code_q;
-  logic [3:0][23:0] s1_gid_q;
   logic [3:0][10:0] s1_addr_q;
   logic [3:0] s1_record_q;
   logic [3:0][3:0] s1_same_code_q;
@@ -249,7 +258,6 @@ module tpk_dedup
     s1_stamp_q <= cycle_q;
     for (int j = 0; j < 4; j++) begin
       s1_code_q[j] <= lane[j].code;
-      s1_gid_q[j] <= lane[j].gid;
     end
     s1_addr_q <= in_addr;
     s1_record_q <= in_record;
@@ -321,9 +329,9 @@ module tpk_dedup
       end
 
       entry.signature = signature_of(s1_code_q[j]);
-      entry.gid = s1_gid_q[j];
       entry.slot = {s1_beat_q, 2'(j)};
-      probe = probe_t'(entry);
+      probe.signature = entry.signature;
+      probe.slot = entry.slot;
       probe.tag.ctx = s1_ctx_q;
       probe.tag.mask = s1_mask_q[j] & {4{touched[j]}};
       probe.tag.confirm = confirm_bit(s1_code_q[j]);
@@ -332,7 +340,7 @@ module tpk_dedup
       request[j].fresh = 1'b0;
       request[j].write = write_request[j];
       request[j].index = s1_index_q[j];
-      request[j].data = write_request[j] ? 64'(entry) : 64'(probe);
+      request[j].data = write_request[j] ? 47'(entry) : 47'(probe);
     end
   end
 
@@ -430,13 +438,15 @@ module tpk_dedup
 
     assign queue_held[b] = head_valid;
     assign head_probe = head.data;
+    logic [63:0] write_data;
+    assign write_data = 64'(head.data);
 
     tpk_sram_256x64 u_bank (
       .clk   (clk),
       .ce    (head_valid),
       .we    (head.write),
       .addr  (head.index),
-      .wdata (head.data),
+      .wdata (write_data),
       .rdata (read_data)
     );
 
@@ -490,7 +500,7 @@ module tpk_dedup
       check_signature_q <= read_signature_q;
       check_stamp_q <= read_stamp_q;
       check_fresh_q <= read_fresh_q;
-      check_entry_q <= read_data;
+      check_entry_q <= read_data[39:0];
     end
 
     // signature compare, code table read and exact compare
@@ -630,13 +640,31 @@ module tpk_dedup
     end
   end
 
+  // hold after the last beat
+  logic [CONTEXTS-1:0][3:0] hold_q;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      hold_q <= '0;
+    end else begin
+      for (int k = 0; k < CONTEXTS; k++) begin
+        if (beat_here[k] && s1_last_q) begin
+          hold_q[k] <= 4'(HOLD);
+        end else if (hold_q[k] != 4'd0) begin
+          hold_q[k] <= hold_q[k] - 4'd1;
+        end
+      end
+    end
+  end
+
   // leaf output, oldest context first
 
   logic leaf_valid_q;
   dedup_leaf_t leaf_q;
   logic head_done;
 
-  assign head_done = ctx_count_q != 3'd0 && last_seen_q[ctx_head_q] && pending_q[ctx_head_q] == 16'd0;
+  assign head_done = ctx_count_q != 3'd0 && last_seen_q[ctx_head_q] && hold_q[ctx_head_q] == 4'd0
+                  && pending_q[ctx_head_q] == 16'd0;
   assign release_leaf = head_done && (!leaf_valid_q || leaf_ready);
 
   always_ff @(posedge clk) begin

@@ -13,7 +13,6 @@ module tpk_lane
   input  logic         in_valid,
   output logic         in_ready,
   input  logic [95:0]  in_pos,
-  input  logic [23:0]  in_gid,
   input  logic [191:0] in_box,
   input  logic [7:0]   in_seq,
   input  logic [1:0]   in_beat,
@@ -33,7 +32,6 @@ module tpk_lane
     logic [1:0] beat;
     logic last;
     logic rec_valid;
-    logic [23:0] gid;
   } tag_t;
 
   // stage valid bits
@@ -74,7 +72,7 @@ module tpk_lane
   tag_t tag_q [STAGES];
 
   always_ff @(posedge pipe_clk) begin
-    tag_q[0] <= '{seq: in_seq, beat: in_beat, last: in_last, rec_valid: in_rec, gid: in_gid};
+    tag_q[0] <= '{seq: in_seq, beat: in_beat, last: in_last, rec_valid: in_rec};
     for (int stage = 1; stage < STAGES; stage++) begin
       tag_q[stage] <= tag_q[stage-1];
     end
@@ -87,7 +85,6 @@ module tpk_lane
     beat:      tag_q[STAGES-1].beat,
     last:      tag_q[STAGES-1].last,
     rec_valid: tag_q[STAGES-1].rec_valid,
-    gid:       tag_q[STAGES-1].gid,
     code:      code
   };
 

@@ -303,7 +303,6 @@ module tpk_leaf_input
       beat_q.rec_valid <= vtx_rec_valid;
       for (int r = 0; r < 4; r++) begin
         beat_q.pos[r] <= vtx_head_data[VTX_REC_BITS*r +: 96];
-        beat_q.gid[r] <= vtx_head_data[VTX_REC_BITS*r + 96 +: 24];
       end
       if (vtx_index_q == 3'd0) begin
         beat_q.box <= vtx_head_box;

@@ -46,7 +46,6 @@ package tpk_pkg;
     logic last;
     logic [3:0] rec_valid;
     logic [3:0][95:0] pos;
-    logic [3:0][23:0] gid;
     logic [191:0] box;
   } vtx_beat_t;
 
@@ -56,7 +55,6 @@ package tpk_pkg;
     logic [1:0] beat;
     logic last;
     logic rec_valid;
-    logic [23:0] gid;
     logic [47:0] code;
   } lane_out_t;
 
