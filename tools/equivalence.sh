@@ -1,10 +1,10 @@
 #!/usr/bin/env bash
 # Equivalence of the placed and synthesized netlists with the RTL
-# usage: tools/eqcheck.sh OUT_DIR TECH_DIR SYNTH_DIR RESULTS_DIR THREADS RTL_FILES..
+# usage: tools/equivalence.sh OUT_DIR TECH_DIR SYNTH_DIR RESULTS_DIR THREADS RTL_FILES..
 set -euo pipefail
 
 if [ $# -lt 6 ]; then
-  echo "usage: tools/eqcheck.sh OUT_DIR TECH_DIR SYNTH_DIR RESULTS_DIR THREADS RTL_FILES.." >&2
+  echo "usage: tools/equivalence.sh OUT_DIR TECH_DIR SYNTH_DIR RESULTS_DIR THREADS RTL_FILES.." >&2
   exit 2
 fi
 out_dir=$1
@@ -22,7 +22,7 @@ synth_netlist=$synth_dir/$top.v
 stages=$synth_dir/run/stages
 
 fail() {
-  echo "eqcheck.sh: $*" >&2
+  echo "equivalence.sh: $*" >&2
   exit 2
 }
 
