@@ -56,7 +56,7 @@ pictures:
 	  openroad -no_init -exit $(PROJECT)/scripts/pictures.tcl
 
 # verification
-.PHONY: model cases-check bench bench-signoff reset-x ci test
+.PHONY: model cases-check bench bench-signoff reset-x coverage scan-shift reset-x-netlist check-route ci test
 
 model:
 	python3 -m pytest -q tests/test_model.py
@@ -73,12 +73,30 @@ bench-signoff:
 reset-x:
 	bash tools/reset_x_check.sh
 
+coverage:
+	bash scripts/coverage.sh
+
+# router DRC and the flow's own slack at the end, against signoff/pending
+check-route:
+	python3 scripts/check_route.py $(TPK_OUT)/orfs/logs/asap7/lytham_tpk/base
+
+# gate-level checks of the final netlist
+FINAL_NETLIST := $(RESULTS)/6_final.v
+SCAN_CHAINS := $(TPK_OUT)/orfs/reports/asap7/lytham_tpk/base/scan_chains.txt
+
+scan-shift:
+	SCAN_SHIFT_OUT=$(BUILD)/scan_shift bash tools/scan_shift.sh $(FINAL_NETLIST) $(SCAN_CHAINS)
+
+# at the interface's minimum core reset of 16 cycles; see the README
+reset-x-netlist:
+	RESET_X_OUT=$(BUILD)/reset_x_netlist bash tools/reset_x_check.sh --netlist $(FINAL_NETLIST)
+
 # the README's test command: what CI runs on every landing
-ci: model cases-check bench-signoff reset-x synth place check-floorplan early eqcheck
+ci: model cases-check bench-signoff reset-x synth place check-floorplan early equivalence
 
 test: ci
 
 # placed and synthesized netlists against the RTL
-.PHONY: eqcheck
-eqcheck: place
-	bash $(PROJECT)/tools/eqcheck.sh $(TPK_OUT)/equivalence $(TECH_DIR) $(SYNTH_DIR) $(RESULTS) $(FLOW_THREADS) $(RTL_FILES)
+.PHONY: equivalence
+equivalence: place
+	bash $(PROJECT)/tools/equivalence.sh $(TPK_OUT)/equivalence $(TECH_DIR) $(SYNTH_DIR) $(RESULTS) $(FLOW_THREADS) $(RTL_FILES)

@@ -2,10 +2,14 @@ include = "signoff/lytham_tpk.limits.toml"
 design = "design.json"
 patience = 3
 
+# the flow's output folder; -D out=FOLDER judges another build
+[vars]
+out = "build/lytham_tpk"
+
 [files]
-synth = "build/lytham_tpk/synth/lytham_tpk.v"
-def = "build/lytham_tpk/final/lytham_tpk.def"
-gds = "build/lytham_tpk/final/lytham_tpk.gds"
+synth = "$out/synth/lytham_tpk.v"
+def = "$out/final/lytham_tpk.def"
+gds = "$out/final/lytham_tpk.gds"
 
 [[mode]]
 name = "func"
@@ -112,9 +116,3 @@ scheme = "reset"
 from = ["core_rst_n", "ring_rst_n"]
 modes = ["func"]
 reason = "asynchronous reset pins, each taken through a two-flop synchronizer in its own domain"
-
-[[crossing]]
-scheme = "other"
-from = ["core_rst_n", "ring_rst_n"]
-modes = ["shift"]
-reason = "in scan shift the reset synchronizers are plain chain flops"

@@ -112,8 +112,10 @@ module reset_x_tb;
     vtx_box = 'x;
     tri_data = 'x;
     ring_in = 'x;
-    scan_in = 'x;
     scan_en = 1'b0;
+
+    // scan inputs low on the netlist
+    scan_in = $test$plusargs("netlist") ? '0 : 'x;
 
     // an edge from unknown to low, so every asynchronous clear sees it
     #0.1;

@@ -1,0 +1,60 @@
+#!/usr/bin/env python3
+"""Holds the routed design to zero router DRC violations and non-negative
+setup and hold slack, unless signoff/pending lists the miss."""
+import argparse
+import json
+import pathlib
+import sys
+
+CHECKS = [
+    # pending key, stage log, metric, test, text
+    ("flow:route_drc", "5_2_route.json", "detailedroute__route__drc_errors", lambda v: v == 0, "router DRC violations"),
+    ("flow:setup_slack", "6_report.json", "finish__timing__setup__ws", lambda v: v >= 0, "worst setup slack (ps)"),
+    ("flow:setup_slack", "6_report.json", "finish__timing__setup__tns", lambda v: v >= 0, "setup TNS (ps)"),
+    ("flow:hold_slack", "6_report.json", "finish__timing__hold__ws", lambda v: v >= 0, "worst hold slack (ps)"),
+    ("flow:hold_slack", "6_report.json", "finish__timing__hold__tns", lambda v: v >= 0, "hold TNS (ps)"),
+]
+
+
+def pending_keys(path):
+    keys = set()
+    if path.exists():
+        for line in path.read_text().splitlines():
+            words = line.split()
+            if words and not line.startswith("#"):
+                keys.add(words[0])
+    return keys
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("logs", type=pathlib.Path, help="the flow's log folder with the stage JSON files")
+    parser.add_argument("--pending", type=pathlib.Path, default=pathlib.Path("signoff/pending"))
+    args = parser.parse_args()
+
+    pending = pending_keys(args.pending)
+    failures = 0
+    for key, stage, metric, test, text in CHECKS:
+        path = args.logs / stage
+        try:
+            value = json.loads(path.read_text())[metric]
+        except (OSError, ValueError, KeyError) as error:
+            print(f"check_route: FAIL  {text}: {metric} not read from {path} ({error})")
+            failures += 1
+            continue
+        if not isinstance(value, (int, float)):
+            print(f"check_route: FAIL  {text}: {metric} is {value!r}")
+            failures += 1
+        elif test(value):
+            print(f"check_route: pass  {text}: {value}")
+        elif key in pending:
+            print(f"check_route: open  {text}: {value} (listed as {key} in {args.pending})")
+        else:
+            print(f"check_route: FAIL  {text}: {value}")
+            failures += 1
+    print("check_route:", "FAIL" if failures else "PASS")
+    return 1 if failures else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
