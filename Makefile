@@ -9,6 +9,7 @@ SDC ?= $(PROJECT)/constraints/lytham_tpk.sdc
 RTL_FILES ?= $(addprefix $(PROJECT)/,$(shell python3 -c 'import json; print(" ".join(json.load(open("$(PROJECT)/design.json"))["files"]))'))
 RESULTS = $(TPK_OUT)/orfs/results/asap7/lytham_tpk/base
 PLACED_DEF := $(TPK_OUT)/place/lytham_tpk.def
+FINAL_DEF := $(TPK_OUT)/final/lytham_tpk.def
 
 export FLOW_HOME ?= /opt/orfs/flow
 
@@ -53,6 +54,8 @@ early:
 pictures:
 	mkdir -p $(TPK_OUT)/pictures
 	TPK_DEF=$(PLACED_DEF) TPK_LEFS="$(TECH_LEFS)" TPK_PICTURES=$(TPK_OUT)/pictures QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -exit $(PROJECT)/scripts/pictures.tcl
+	TPK_DEF=$(FINAL_DEF) TPK_LEFS="$(TECH_LEFS)" TPK_PICTURES=$(TPK_OUT)/pictures TPK_ROUTED=1 QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -exit $(PROJECT)/scripts/pictures.tcl
 
 # verification

@@ -1,6 +1,10 @@
-# Layout picture and placement density map of a placed DEF
-# usage: TPK_DEF=placed.def TPK_LEFS=".." TPK_PICTURES=folder QT_QPA_PLATFORM=offscreen
-#        openroad -no_init -exit scripts/pictures.tcl
+# Layout pictures of a DEF: placed.png and density.png of a placed design,
+# or routed.png of a routed one (TPK_ROUTED=1)
+# usage: TPK_DEF=design.def TPK_LEFS=".." TPK_PICTURES=folder [TPK_ROUTED=1]
+#        QT_QPA_PLATFORM=offscreen openroad -no_init -exit scripts/pictures.tcl
+
+set routed [expr {[info exists ::env(TPK_ROUTED)] && $::env(TPK_ROUTED) eq "1"}]
+set names [expr {$routed ? {routed} : {placed density}}]
 
 # The design is read without the GUI, which then opens only to draw and
 # runs this file a second time.
@@ -10,13 +14,13 @@ if {![gui::enabled]} {
   }
   read_def $::env(TPK_DEF)
   gui::show "source [file normalize [info script]]" false
-  foreach name {placed density} {
+  foreach name $names {
     if {![file exists $::env(TPK_PICTURES)/$name.png]} {
       puts "pictures: error: no $name.png"
       exit 1
     }
   }
-  puts "pictures: $::env(TPK_PICTURES)/placed.png $::env(TPK_PICTURES)/density.png"
+  puts "pictures: [lmap name $names { string cat $::env(TPK_PICTURES)/$name.png }]"
   exit 0
 }
 
@@ -30,10 +34,18 @@ gui::set_display_controls "*" visible false
 gui::set_display_controls "Layers/*" visible true
 gui::set_display_controls "Instances/*" visible true
 gui::set_display_controls "Shape Types/*" visible true
-gui::set_display_controls "Shape Types/Routing/*" visible false
 gui::set_display_controls "Misc/Instances/Pins" visible true
 gui::set_display_controls "Misc/Instances/Blockages" visible true
 gui::set_display_controls "Misc/Scale bar" visible true
+if {$routed} {
+  gui::set_display_controls "Nets/*" visible true
+  gui::set_display_controls "Nets/Power" visible false
+  gui::set_display_controls "Nets/Ground" visible false
+  gui::set_display_controls "Instances/Physical/*" visible false
+  save_image -resolution $resolution $folder/routed.png
+  return
+}
+gui::set_display_controls "Shape Types/Routing/*" visible false
 save_image -resolution $resolution $folder/placed.png
 
 # placement density
