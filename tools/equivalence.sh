@@ -1,6 +1,7 @@
 #!/usr/bin/env bash
-# Equivalence of the placed and synthesized netlists with the RTL
-# usage: tools/equivalence.sh OUT_DIR TECH_DIR SYNTH_DIR RESULTS_DIR THREADS RTL_FILES..
+# Equivalence of the layout's and the synthesized netlists with the RTL
+# usage: [EQUIV_LAYOUT_DB=X.odb] tools/equivalence.sh OUT_DIR TECH_DIR SYNTH_DIR RESULTS_DIR THREADS RTL_FILES..
+# The layout is the final database by default, else the one named.
 set -euo pipefail
 
 if [ $# -lt 6 ]; then
@@ -17,7 +18,7 @@ rtl_files=("$@")
 
 top=lytham_tpk
 budget_seconds=600
-placed_db=$results_dir/3_place.odb
+placed_db=${EQUIV_LAYOUT_DB:-$results_dir/6_final.odb}
 synth_netlist=$synth_dir/$top.v
 stages=$synth_dir/run/stages
 
@@ -33,7 +34,7 @@ done
 cmp -s "$synth_dir/run/$top.v" "$synth_netlist" \
   || fail "the stages in $stages come from another synthesis run than $synth_netlist"
 cmp -s "$results_dir/1_2_yosys.v" "$synth_netlist" \
-  || fail "$placed_db was built from another synthesized netlist; run make place first"
+  || fail "$placed_db was built from another synthesized netlist; run the layout flow first"
 
 # eqcheck refuses paths through symbolic links and inputs in its own folder,
 # so it runs in the real path with its inputs in in/.
@@ -45,9 +46,15 @@ mkdir -p "$out_dir/in"
 cd "$out_dir"
 start=$SECONDS
 
-# placed netlist, without the scan outputs that the RTL ties low
+# layout netlist, without the scan outputs that the RTL ties low and
+# without filler and decap cells
 cat > in/write_placed.tcl <<EOF
 read_db $placed_db
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match {FILLER*} [[\$inst getMaster] getName]] || [string match {DECAP*} [[\$inst getMaster] getName]]} {
+    odb::dbInst_destroy \$inst
+  }
+}
 set removed 0
 foreach bterm [[ord::get_db_block] getBTerms] {
   if {[string match {scan_out\[*} [\$bterm getName]]} {
@@ -59,9 +66,9 @@ puts "scan outputs removed: \$removed"
 write_verilog in/placed.v
 EOF
 laypnr -exit -no_init in/write_placed.tcl > in/write_placed.log 2>&1 \
-  || { cat in/write_placed.log; fail "laypnr could not write the placed netlist"; }
+  || { cat in/write_placed.log; fail "laypnr could not write the layout netlist"; }
 grep -q '^scan outputs removed: 16$' in/write_placed.log \
-  || { cat in/write_placed.log; fail "the placed netlist does not have exactly 16 scan outputs"; }
+  || { cat in/write_placed.log; fail "the layout netlist does not have exactly 16 scan outputs"; }
 
 cp "$synth_netlist" in/synthesized.v
 
@@ -114,7 +121,7 @@ run_check placed ref_no_scan.v placed.v
 run_check synthesized ref.v synthesized.v
 
 # summary, passing only on exit 0 with tap cells alone dropped
-python3 - "$out_dir" "$((SECONDS - start))" <<'EOF'
+python3 - "$out_dir" "$((SECONDS - start))" "$placed_db" <<'EOF'
 import json
 import re
 import sys
@@ -130,7 +137,8 @@ for name in ("placed", "synthesized"):
     seconds = (folder / "seconds").read_text().strip()
     netlist = (out_dir / "in" / f"{name}.v").read_text()
     taps = len(re.findall(r"^ TAPCELL_\S+ ", netlist, re.M))
-    print(f"== {name} netlist: eqcheck exit {status} in {seconds} s")
+    source = f" (from {sys.argv[3]})" if name == "placed" else ""
+    print(f"== {name} netlist{source}: eqcheck exit {status} in {seconds} s")
     report_path = folder / "report.json"
     if not report_path.exists():
         print(f"   no report; the end of {folder / 'eqcheck.out'}:")
@@ -154,7 +162,7 @@ for name in ("placed", "synthesized"):
         passed = False
 
 print("== left out")
-print("   scan_out of the placed netlist (the chains), and scan shifting, since scan_en is held at 0")
+print("   filler and decap cells; scan_out of the layout netlist (the chains), and scan shifting, since scan_en is held at 0")
 print("   glitches on clocks and resets, and the core_clk and ring_clk crossings (control_rule off)")
 print("   contents of the 20 memory macros, which are compared at their pins")
 print("   power-up values: the RTL may start in whatever state matches the netlist")
