@@ -59,7 +59,7 @@ pictures:
 	  openroad -no_init -exit $(PROJECT)/scripts/pictures.tcl
 
 # verification
-.PHONY: model cases-check bench bench-signoff reset-x coverage scan-shift reset-x-netlist check-route ci test
+.PHONY: model cases-check bench bench-signoff reset-x coverage scan-shift reset-x-netlist check-route layout-report ci test
 
 model:
 	python3 -m pytest -q tests/test_model.py
@@ -83,6 +83,19 @@ coverage:
 check-route:
 	python3 scripts/check_route.py $(TPK_OUT)/orfs/logs/asap7/lytham_tpk/base
 
+# Vt, utilization of the L and the clock tree of the final DEF; with
+# LAYOUT_SPEF (a sign-off run's parasitics folder) on extracted wires
+LAYOUT_SPEF ?=
+
+layout-report:
+	TPK_DEF=$(FINAL_DEF) \
+	  TPK_LEFS="$(TECH_LEFS) $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_SL_1x_220121a.lef" \
+	  TPK_OUTLINE=$(OUTLINE) TPK_SDC=$(SDC) \
+	  TPK_SLOW_LIBS="$(TECH_SLOW_LIBS)" TPK_FAST_LIBS="$(TECH_FAST_LIBS)" \
+	  TPK_RC=$(FLOW_HOME)/platforms/asap7/setRC.tcl TPK_SPEF=$(LAYOUT_SPEF) \
+	  TPK_REPORT=$(TPK_OUT)/final/layout_report.txt \
+	  openroad -no_init -exit -threads 1 $(PROJECT)/scripts/layout_report.tcl
+
 # gate-level checks of the final netlist
 FINAL_NETLIST := $(RESULTS)/6_final.v
 SCAN_CHAINS := $(TPK_OUT)/orfs/reports/asap7/lytham_tpk/base/scan_chains.txt
@@ -95,11 +108,11 @@ reset-x-netlist:
 	RESET_X_OUT=$(BUILD)/reset_x_netlist bash tools/reset_x_check.sh --netlist $(FINAL_NETLIST)
 
 # the README's test command: what CI runs on every landing
-ci: model cases-check bench-signoff reset-x synth place check-floorplan early equivalence
+ci: model cases-check bench-signoff reset-x synth place check-floorplan early final check-route equivalence scan-shift
 
 test: ci
 
-# placed and synthesized netlists against the RTL
+# final and synthesized netlists against the RTL
 .PHONY: equivalence
-equivalence: place
+equivalence: final
 	bash $(PROJECT)/tools/equivalence.sh $(TPK_OUT)/equivalence $(TECH_DIR) $(SYNTH_DIR) $(RESULTS) $(FLOW_THREADS) $(RTL_FILES)
