@@ -277,7 +277,8 @@ foreach group $groups {
     }
     switch -- $place {
       north {
-        if {[$box yMin] < [$die yMax] - 2 * [$box getDY] || [$box xMax] > $notch_x_dbu} {
+        # two macro rows, with up to 4 um between them
+        if {[$box yMin] < [$die yMax] - 2 * [$box getDY] - 4 * $dbu || [$box xMax] > $notch_x_dbu} {
           lappend macro_faults "$name is outside the north band of the west arm"
         }
       }
