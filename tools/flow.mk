@@ -103,3 +103,39 @@ orfs-final: orfs-route
 	cp $(RESULTS)/6_final.gds $(TPK_OUT)/final/lytham_tpk.gds
 
 .PHONY: synth-units orfs-inputs orfs-floorplan orfs-place orfs-cts orfs-route orfs-final
+
+# hand-off views from the routed database, which is never rebuilt here
+# The timing models are written from a copy of the constraints without
+# set_driving_cell, which can count the clock port's driver into every arc.
+VIEWS_DIR := $(TPK_OUT)/views
+VIEW_CORNERS := ss:slow tt:typical ff:fast
+VIEWS_ENV = TPK_VIEWS=$(VIEWS_DIR) TPK_ODB=$(RESULTS)/6_final.odb
+
+orfs-views:
+	@test -f $(RESULTS)/6_final.odb || \
+	  { echo "views: no routed database $(RESULTS)/6_final.odb, run make final first" >&2; exit 1; }
+	rm -rf $(VIEWS_DIR)/*
+	mkdir -p $(VIEWS_DIR)/work
+	date +%s > $(VIEWS_DIR)/work/started
+	sed '/^[[:space:]]*set_driving_cell[[:space:]]/d' $(SDC) > $(VIEWS_DIR)/lytham_tpk_views.sdc
+	! grep -n set_driving_cell $(VIEWS_DIR)/lytham_tpk_views.sdc
+	cp $(RESULTS)/6_final.gds $(VIEWS_DIR)/lytham_tpk.gds
+	$(VIEWS_ENV) TPK_VIEWS_STEP=layout TPK_RCX_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules \
+	  $(LAYPNR) -exit -no_init -threads $(FLOW_THREADS) $(PROJECT)/tools/views.tcl \
+	  > $(VIEWS_DIR)/work/layout.log 2>&1 || (tail -20 $(VIEWS_DIR)/work/layout.log; exit 1)
+	for pair in $(VIEW_CORNERS); do \
+	  corner=$${pair%%:*}; \
+	  $(VIEWS_ENV) TPK_VIEWS_STEP=$$corner TPK_LIB_LIST=$(TECH_DIR)/$${pair##*:}.libs \
+	    TPK_VIEWS_SDC=$(VIEWS_DIR)/lytham_tpk_views.sdc SIGNOFF_MODE=func \
+	    $(LAYPNR) -exit -no_init -threads $(FLOW_THREADS) $(PROJECT)/tools/views.tcl \
+	    > $(VIEWS_DIR)/work/$$corner.log 2>&1 || { tail -20 $(VIEWS_DIR)/work/$$corner.log; exit 1; }; \
+	done
+	TPK_VIEWS=$(VIEWS_DIR) TPK_TECH_LEF=$(firstword $(TECH_LEFS)) TPK_VIEW_CORNERS="$(foreach pair,$(VIEW_CORNERS),$(firstword $(subst :, ,$(pair))))" \
+	  TPK_NOTCH="$(shell sed -n 's/^export TPK_NOTCH_X = //p' $(OUTLINE)) $(shell sed -n 's/^export TPK_NOTCH_Y = //p' $(OUTLINE))" \
+	  openroad -no_init -exit -threads 1 $(PROJECT)/scripts/check_views.tcl > $(VIEWS_DIR)/work/check.log 2>&1; \
+	  status=$$?; grep -E '^(ok|FAIL|arc|block|views)' $(VIEWS_DIR)/work/check.log; \
+	  grep -qx 'views: all checks passed' $(VIEWS_DIR)/work/check.log && [ $$status -eq 0 ] \
+	  || { tail -5 $(VIEWS_DIR)/work/check.log; exit 1; }
+	@ls -l $(VIEWS_DIR); echo "views: written in $$(( $$(date +%s) - $$(cat $(VIEWS_DIR)/work/started) )) s"
+
+.PHONY: orfs-views
