@@ -13,7 +13,7 @@ FINAL_DEF := $(TPK_OUT)/final/lytham_tpk.def
 
 export FLOW_HOME ?= /opt/orfs/flow
 
-.PHONY: all tech synth outline floorplan place cts route final check-floorplan early pictures
+.PHONY: all tech synth outline floorplan place cts route final views check-floorplan early pictures
 
 all: place
 
@@ -43,6 +43,9 @@ cts: tech orfs-cts
 route: tech orfs-route
 
 final: tech orfs-final
+
+# hand-off views for chip integration, from the final database
+views: tech orfs-views
 
 check-floorplan:
 	TPK_DEF=$(PLACED_DEF) TPK_LEFS="$(TECH_LEFS)" TPK_CONFIG=$(PROJECT)/flow/config.mk TPK_OUTLINE=$(OUTLINE) \

@@ -9,30 +9,90 @@ around the block has to provide and what it gets.
 Views
 -----
 
-``make views`` builds the hand-off views from the routed database into
-``build/lytham_tpk/views/``:
+``make views`` writes the hand-off views from the routed database into
+``build/lytham_tpk/views/``. It never rebuilds the layout, and it stops
+with an error when there is no routed database yet (run ``make final``
+first).
 
 .. list-table::
    :header-rows: 1
 
    * - View
      - File
+     - Contents
    * - Layout
      - ``lytham_tpk.gds``
+     - The routed GDS, with the cells merged in
    * - Abstract
      - ``lytham_tpk.lef``
-   * - Timing models, one per corner (SS, TT, FF)
-     - ``lytham_tpk_<corner>.lib``
+     - Signal pins on M4 to M7, and ``VDD`` and ``VSS`` on the M9 straps
+       and the grid's ends at the edges. Every used layer is obstructed
+       except over the notch.
+   * - Timing models
+     - ``lytham_tpk_ss.lib``, ``lytham_tpk_tt.lib``, ``lytham_tpk_ff.lib``
+     - One cell ``lytham_tpk`` in the library ``lytham_tpk_ss``,
+       ``lytham_tpk_tt`` or ``lytham_tpk_ff``, in ps and fF
    * - Netlist
      - ``lytham_tpk.v``
+     - Without fill, tap and decap cells
    * - Parasitics
      - ``lytham_tpk.spef``
-   * - Constraints, per mode
-     - ``constraints/lytham_tpk_func.sdc``, ``constraints/lytham_tpk_shift.sdc``
+     - Extracted from the routed wires with the platform's rules
 
-The timing models are written in a session of their own for each corner,
-from constraints without a driving cell on the clock port, so the fast
-model carries the fast clock to output.
+We extract once and use the same SPEF at every corner, because the ASAP7
+platform has a single set of extraction rules.
+
+Each timing model is written in a session of its own with only its
+corner's libraries loaded. With several corners in one session, every
+model would get the slow clock-to-output, which hides hold misses at the
+cluster. The models are in function mode, with the clocks propagated
+through the built tree, so the clock-to-output and the setup and hold
+arcs include the tree's latency. They are written from a copy of the
+constraints without the ``set_driving_cell`` line
+(``lytham_tpk_views.sdc`` in the same folder), because a driving cell on
+the clock port can be counted into every arc. Path exceptions with ``-to``
+or ``-through`` stay out of the models. In our constraints these are the
+bounds on the ``ring_clk`` crossings into the core.
+
+The abstract is the full square in size, because the technology LEF has
+no overlap layer for an L outline. Its obstructions cover the L only, so
+the neighbour's cells and wires can use the notch once the cluster's
+placer is told that the notch is free.
+
+The target ends by checking the views in OpenROAD, and fails if a check
+fails. The abstract must be readable with the technology LEF, and the
+abstract and every timing model must have every port of the routed block
+with its direction. The abstract must leave the notch free. The fast
+model's clock-to-output must be smaller than the slow one's. On the
+current layout, ``core_clk`` to ``blk_valid`` reads 613 ps at SS, 438 ps
+at TT and 338 ps at FF, at the first point of each table.
+
+Constraints
+-----------
+
+One file, ``constraints/lytham_tpk.sdc``, holds the constraints of every
+mode. ``SIGNOFF_MODE`` chooses the mode, either as a Tcl variable or in
+the environment, and the file stops with an error for any other value.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``SIGNOFF_MODE``
+     - ``core_clk`` period
+     - ``scan_en``
+   * - ``func`` (the default)
+     - 909 ps
+     - held at 0
+   * - ``shift``
+     - 10 ns
+     - held at 1
+
+``ring_clk`` runs at 10 ns in both modes. The layout flow reads the same
+file with ``TPK_SDC_MODE=layout``, which leaves ``scan_en`` free so that
+shift paths get hold repair too. Port budgets count from the mean clock
+arrival at the block's registers, which the file takes from the sign-off
+command's helper, so that helper must be installed wherever the file is
+read.
 
 Placement
 ---------
