@@ -96,6 +96,7 @@ proc remove_dead_driver {net} {
     if {[string match BUF* $master]} {
       set upstream [[$inst findITerm A] getNet]
     }
+    $inst setDoNotTouch 0
     odb::dbInst_destroy $inst
     odb::dbNet_destroy $net
     set net $upstream
@@ -223,6 +224,8 @@ dict for {chain members} $chains {
   dict set chains $chain $members
 }
 
+set port_buffer [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+
 # stitch, with a list of every chain for the shift simulation
 set chain_list [open $::env(REPORTS_DIR)/scan_chains.txt w]
 puts $chain_list "# chain clock length first_flop last_flop, then the chain's flops from scan_in to scan_out"
@@ -256,7 +259,18 @@ dict for {chain members} $chains {
     $out_port disconnect
     remove_dead_driver $old_net
   }
-  $out_port connect $previous
+
+  # The chain's last flop also drives logic, so the port gets a buffer of
+  # its own, which repair must leave in place.
+  set buffer [odb::dbInst_create $block $port_buffer "scan_out_buffer_$chain"]
+  lassign [location [lindex $members end]] x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $previous
+  set port_net [odb::dbNet_create $block "scan_out_net_$chain"]
+  [$buffer findITerm Y] connect $port_net
+  $out_port connect $port_net
+  $buffer setDoNotTouch 1
   puts [format "scan_stitch: chain %2d %5d flops, %s to %s" $chain [llength $members] \
     [[lindex $members 0] getName] [[lindex $members end] getName]]
 }
