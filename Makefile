@@ -74,7 +74,7 @@ bench:
 	bash scripts/run_bench.sh
 
 bench-signoff:
-	signoff run signoff/lytham_tpk.toml --only lock,design,bench --out $(BUILD)/signoff/function
+	signoff run signoff/lytham_tpk.toml --only lock,design,bench,mutants -j 8 --out $(BUILD)/signoff/function
 
 reset-x:
 	bash tools/reset_x_check.sh
@@ -109,6 +109,18 @@ scan-shift:
 # at the interface's minimum core reset of 16 cycles; see the README
 reset-x-netlist:
 	RESET_X_OUT=$(BUILD)/reset_x_netlist bash tools/reset_x_check.sh --netlist $(FINAL_NETLIST)
+
+# The whole sign-off run on a layout rebuilt from the RTL, then the
+# project's own figures. The four-state reset check of the netlist comes
+# last, since it is a listed miss (see the README).
+.PHONY: signoff
+signoff: final
+	signoff run signoff/lytham_tpk.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/lytham_tpk
+	$(MAKE) layout-report LAYOUT_SPEF=$(BUILD)/signoff/lytham_tpk/parasitics
+	$(MAKE) scan-shift
+	$(MAKE) reset-x-netlist
+
+SIGNOFF_JOBS ?= 6
 
 # the README's test command: what CI runs on every landing
 ci: model cases-check bench-signoff reset-x synth place check-floorplan early final check-route equivalence scan-shift
