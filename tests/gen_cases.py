@@ -6,6 +6,7 @@ import math
 import random
 import sys
 from dataclasses import dataclass, field
+from fractions import Fraction
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
@@ -207,6 +208,18 @@ def triangles_for(rng, triangles, carriers, shuffle=False):
     return result
 
 
+def covering_triangles(rng, slots):
+    """Twelve triangles that use every one of the given slots."""
+    order = rng.sample(slots, len(slots))
+    triangles = [tuple(order[i:i + 3]) for i in range(0, len(order) - 2, 3)]
+    leftover = order[len(triangles) * 3:]
+    if leftover:
+        triangles.append(tuple(leftover) + tuple(rng.sample(order[:-len(leftover)], 3 - len(leftover))))
+    while len(triangles) < 12:
+        triangles.append(tuple(rng.sample(order, 3)))
+    return triangles[:12]
+
+
 def patch_leaf(rng, leaf_id, columns=7, duplicates=2, triangle_count=12, span=None,
                power_of_two=None, flat_axis=None, shuffle=None, junk=False, shape="strip"):
     """An ordinary leaf from a small mesh patch."""
@@ -235,6 +248,61 @@ def patch_leaf(rng, leaf_id, columns=7, duplicates=2, triangle_count=12, span=No
     entries = triangles_for(rng, triangles, carriers, shuffle=shuffle)
     return build_leaf(leaf_id, box_min, box_reciprocal, slots, entries,
                       rng=rng if junk else None)
+
+
+def ordered(pattern):
+    """Binary32 pattern as an integer in the order of the values."""
+    return -(pattern & 0x7FFFFFFF) if pattern >> 31 else pattern
+
+
+def from_ordered(number):
+    return (-number) | 1 << 31 if number < 0 else number
+
+
+def scaled_difference(x, minimum, reciprocal):
+    """The exact product that the quantizer rounds, for bit patterns."""
+    difference = tpk.f32_value(x) - tpk.f32_value(minimum)
+    if difference <= 0:
+        return 0
+    return tpk.truncate_f32(difference) * tpk.f32_value(reciprocal)
+
+
+def rounding_coordinate(minimum, reciprocal, code, above):
+    """The last binary32 coordinate whose product is below code + 1/2, or the next one."""
+    tie = code + Fraction(1, 2)
+    guess = tpk.f32_value(minimum) + tie / tpk.f32_value(reciprocal)
+    number = ordered(tpk.f32(float(guess)))
+    while scaled_difference(from_ordered(number), minimum, reciprocal) >= tie:
+        number -= 1
+    while scaled_difference(from_ordered(number + 1), minimum, reciprocal) < tie:
+        number += 1
+    return from_ordered(number + 1 if above else number)
+
+
+def rounding_leaf(rng, leaf_id):
+    """Sixteen records whose every product lies next to a rounding point.
+
+    Each coordinate is the last binary32 below code + 1/2 or the first at or
+    above it, for a random code, under a random box, so every lane and axis
+    rounds products that differ from a tie in their lowest bits.
+    """
+    minimum, reciprocal = [], []
+    for _ in range(3):
+        scale = tpk.f32(2.0 ** rng.randrange(-8, 12) * rng.uniform(1.0, 2.0))
+        reciprocal.append(scale)
+        minimum.append(tpk.f32(rng.uniform(-0.5, 0.5) * 65535.0 / tpk.f32_float(scale)))
+    points = []
+    for _ in range(16):
+        coordinates = []
+        for axis in range(3):
+            code = rng.randrange(32768, 65535) if rng.random() < 0.6 else rng.randrange(0, 65535)
+            coordinates.append(rounding_coordinate(minimum[axis], reciprocal[axis], code, rng.random() < 0.5))
+        points.append(tuple(coordinates))
+    ids = unique_ids(rng, 16)
+    slots = [p + (ident,) for p, ident in zip(points, ids)]
+    triangles = [tuple(ids[v] for v in triangle) + (rng.getrandbits(3),)
+                 for triangle in covering_triangles(rng, list(range(16)))]
+    return build_leaf(leaf_id, tuple(minimum), tuple(reciprocal), slots, triangles)
 
 
 def spread_leaf(rng, leaf_id, triangle_count=12, vertex_count=16, connectivity=None,
@@ -302,6 +370,67 @@ def dedup_leaf(rng, leaf_id, pool_size=5, record_count=16, triangle_count=12):
     slots = [pool[rng.randrange(pool_size)] + (ids[index],) for index in range(record_count)]
     entries = [tuple(rng.sample(ids, 3)) + (rng.getrandbits(3),) for _ in range(triangle_count)]
     return build_leaf(leaf_id, UNIT_MIN, UNIT_RECIPROCAL, slots, entries)
+
+
+def bank_code(rng, seed, bank, taken):
+    """A code whose dedup address is new to taken and lies in the given bank under seed."""
+    while True:
+        word = rng.getrandbits(48)
+        # the bank is the low three address bits, a plain XOR of word bits
+        word ^= (tpk.hash_address(tpk.hash_preimage(word, seed), seed) ^ bank) & 7
+        code = tpk.hash_preimage(word, seed)
+        address = tpk.hash_address(code, seed)
+        if address & 7 == bank and address not in taken:
+            taken.add(address)
+            return code
+
+
+def crowded_leaf(rng, leaf_id, seed, bank, requests):
+    """Four beats whose requests go to one dedup bank under seed.
+
+    Each beat makes one of the given numbers of requests there, from lanes
+    picked at random. Beat 0 writes new codes, and later beats read back
+    codes of earlier beats, those not yet read first, or now and then write
+    a new one, so that a write that goes missing is read in vain. The other
+    lanes copy a code of their own beat, take a code of another bank or stay
+    empty. Every record is used by a triangle, so a merge that goes missing
+    changes the block.
+    """
+    taken = set()
+    unread = []
+    written = []
+    codes = []
+    for beat in range(4):
+        lanes = rng.sample(range(4), rng.choice(requests))
+        row = []
+        for lane in range(4):
+            present = [c for c in row if c is not None]
+            pick = rng.random()
+            if lane in lanes:
+                choices = [c for c in unread if c not in row] or [c for c in written if c not in row]
+                if choices and (beat == 3 or pick < 0.75):
+                    code = rng.choice(choices)
+                    if code in unread:
+                        unread.remove(code)
+                else:
+                    code = bank_code(rng, seed, bank, taken)
+                    written.append(code)
+                    if beat < 3:
+                        unread.append(code)
+            elif present and pick < 0.4:
+                code = rng.choice(present)
+            elif pick < 0.8 or beat == 0:
+                code = bank_code(rng, seed, rng.choice([b for b in range(8) if b != bank]), taken)
+            else:
+                code = None
+            row.append(code)
+        codes += row
+    ids = unique_ids(rng, 16)
+    slots = [None if code is None else code_point(code) + (ids[index],) for index, code in enumerate(codes)]
+    used = [index for index, code in enumerate(codes) if code is not None]
+    triangles = [tuple(ids[v] for v in triangle) + (rng.getrandbits(3),)
+                 for triangle in covering_triangles(rng, used)]
+    return build_leaf(leaf_id, UNIT_MIN, UNIT_RECIPROCAL, slots, triangles)
 
 
 def codes_leaf(leaf_id, codes, triangles=None, rng=None):
@@ -457,6 +586,20 @@ def dedup_case():
         add(dedup_leaf(rng, leaf_id + number, pool_size=rng.randrange(2, 9)))
         number += 1
 
+    # Leaves that crowd one bank, every bank in turn under each seed. Two
+    # leaves in a row that send four requests a beat fill a queue to its
+    # top. Leaves of two to three requests a beat then take turns between
+    # two banks, so that each queue drains part of the way during the other
+    # bank's leaf and is met at the levels between.
+    for seed in seeds:
+        for pair in range(0, 8, 2):
+            for bank in (pair, pair, pair + 1, pair + 1):
+                add(crowded_leaf(rng, leaf_id + number, seed, bank, [4]))
+                number += 1
+            for turn in range(12):
+                add(crowded_leaf(rng, leaf_id + number, seed, pair + turn % 2, [2, 3]))
+                number += 1
+
     def coverage(results):
         for packed_list in results:
             events = {e for packed in packed_list for e in packed.events.values()}
@@ -465,6 +608,15 @@ def dedup_case():
         differ = sum([b & ~(0xFF << 29) for b in one.blocks] != [b & ~(0xFF << 29) for b in two.blocks]
                      for one, two in zip(first, second))
         require(differ > 0, "the seed changed no block")
+        for config, packed_list in zip(case.configs, results):
+            crowded = [0] * 8
+            for packed in packed_list:
+                for beat in range(4):
+                    row = {packed.codes[s] for s in range(4 * beat, 4 * beat + 4) if s in packed.codes}
+                    banks = {tpk.hash_address(code, config.seed) & 7 for code in row}
+                    if len(row) == 4 and len(banks) == 1:
+                        crowded[banks.pop()] += 1
+            require(min(crowded) >= 8, f"beats of four codes in one bank under {config}: {crowded}")
     case.checks.append(coverage)
     return case
 
@@ -775,6 +927,10 @@ def edges_case():
     add(build_leaf(LEAF_ID_MASK, UNIT_MIN, UNIT_RECIPROCAL, records, triangles, rng=rng,
                    vertex_leaf_ids=[LEAF_ID_MASK, 0, 0x1234567]))
     add(build_leaf(0, UNIT_MIN, UNIT_RECIPROCAL, records, triangles))
+
+    # products next to the rounding point, on every lane and axis
+    for _ in range(32):
+        add(rounding_leaf(rng, next_id()))
 
     def coverage(results):
         first = results[0]
