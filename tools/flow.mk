@@ -80,11 +80,13 @@ orfs-place: orfs-floorplan
 	$(ORFS_MAKE) place
 	$(call write_def,3_place.odb,$(TPK_OUT)/place/lytham_tpk.def)
 
-# laypnr's databases are its own: other tools get a DEF
+# laypnr's databases are its own: other tools get a DEF. The DEF joins
+# every cell to its supplies, as ORFS's final stage does in the database,
+# since cells that the scan stitch adds get their supplies only there.
 define write_def
 	mkdir -p $(dir $(2))
 	if [ ! -f $(2) ] || [ $(RESULTS)/$(1) -nt $(2) ]; then \
-	  printf 'read_db %s\nwrite_def %s\n' $(RESULTS)/$(1) $(2) > $(dir $(2))/write_def.tcl; \
+	  printf 'read_db %s\nglobal_connect\nwrite_def %s\n' $(RESULTS)/$(1) $(2) > $(dir $(2))/write_def.tcl; \
 	  $(LAYPNR) -exit -no_init $(dir $(2))/write_def.tcl > $(dir $(2))/write_def.log 2>&1 \
 	    || (cat $(dir $(2))/write_def.log; exit 1); \
 	  cp $(RESULTS)/$(1) $(dir $(2))/lytham_tpk.odb; \
