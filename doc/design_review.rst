@@ -41,13 +41,18 @@ named here is a testbench run (``+test=NAME``) or a flow run recorded in
        input and after every read, against the limit of six.
      - High, latency
      - Signature compare, code-table read and code compare in one stage.
-     - RTL assertion on issue-to-slot latency; placed timing of that stage.
+     - RTL assertion on issue-to-slot latency; placed timing of that stage;
+       routed sign-off timing (``runs/06_full_pass.rst``).
    * - 4
      - Clocking the macros 50 ps late needs 108 ps of data delay at their
        inputs at FF, some 4,000 to 8,000 hold cells.
      - High, hold and area
      - Clock the macros about 50 ps early.
-     - Routed hold at FF in both modes, with the hold-cell count.
+     - Routed hold at FF in both modes, with the hold-cell count
+       (``runs/05_clock_tree_and_route.rst``, ``runs/06_full_pass.rst``).
+       Hold is met, but 14 macros come out up to 59 ps ahead at SS and six
+       up to 22 ps behind, and the hold cells number 11,671, over the
+       5,000 planned; both stay open.
    * - 5
      - A commit in mid-traffic hangs both streams: each stops at its own
        next leaf boundary, and the vertex stream's last leaf never gets
@@ -69,21 +74,28 @@ named here is a testbench run (``+test=NAME``) or a flow run recorded in
        unknown.
      - High, undefined after reset
      - Every gate's enable includes its domain's synchronized reset.
-     - Four-state reset check; run ``scan`` (reset after shift).
+     - Four-state reset check of the RTL; run ``scan`` (reset after
+       shift). On the final netlist the check fails at the minimum core
+       reset of 16 cycles, because at power-up the ring's synchronizer is
+       still unknown when the core's reset ends; it passes with 40 cycles
+       (open, see the README).
    * - 8
      - The macro rows did not fit the arms, and the outline was sized to
        exactly 62% of the synthesized area with no room for growth.
      - High, outline
      - Back-to-back macro pairs; the outline sized from the expected
        routed area.
-     - Floorplan check at placement; utilization at placement and
-       routing.
+     - Floorplan check at placement; utilization at placement (56.5%)
+       and routing (59.6% of the L less macros and halos, layout report
+       in ``runs/06_full_pass.rst``).
    * - 9
      - The vertex store met the writer's macros at the notch line, leaving
        the south arm joined to the rest only through a pin channel.
      - Medium, congestion
      - The vertex store ends at least 20 um west of the notch line.
-     - Placed density map and congestion picture.
+     - Placed density map; global route converged to 14 overflowed
+       edges before its repair and detailed routing ended clean
+       (``runs/05_clock_tree_and_route.rst``); routed picture.
    * - 10
      - The strip former read a leaf's four words in one cycle from the
        four macros while one of them was being written.
@@ -107,7 +119,8 @@ named here is a testbench run (``+test=NAME``) or a flow run recorded in
      - The stage budget left out clock to output and setup.
      - Low, figure
      - About 715 ps of logic a stage.
-     - Placed timing at SS within 5% of the period.
+     - Placed timing at SS within 5% of the period; routed sign-off
+       timing at SS met (``runs/06_full_pass.rst``).
    * - 14
      - A flat leaf (zero extent on one axis, reciprocal 0 or infinity) was
        rejected as malformed, losing every floor and wall leaf.

@@ -279,8 +279,13 @@ so the configuration in use does not change.
 
 Full scan: every flip-flop is a scan flop (SDFH, whose QN output makes
 chains invert), stitched by location into 16 chains after global
-placement. Chains do not mix clocks, so ``ring_clk`` flops have a chain of
-their own, and no chain ends on a synchronizer's first stage. Clock gates
+placement and stitched again after the clock tree, with the flops of each
+leaf clock net next to each other in their chain. Neighbours in a chain
+then mostly share their whole clock path, so shift paths need few hold
+cells. Chains do not mix clocks, so ``ring_clk`` flops have a chain of
+their own, and no chain ends on a synchronizer's first stage. Each
+``scan_out`` port has a buffer of its own behind the chain's last flop,
+which also drives logic. Clock gates
 (``tpk_clock_gate`` on the kit's ICG cell) gate each lane, each bank queue,
 the packer's stages and the writer, with their test enable on
 ``scan_en``. Each gate's enable includes its domain's synchronized reset,
@@ -361,7 +366,11 @@ in ``flow/outline.tcl``.
 Macros stand upright with their M4 pins on the long west edge. They go in
 back-to-back pairs, R0 beside MY, so that the pin sides of neighbouring
 pairs share one channel of about 12 um, with 8 um channels at a row's ends
-and 2 um between backs. A row of three pairs of 256x64 is then about
+and 2 um between backs. The two rows of the north band stand 2.16 um
+apart, because the lower macro's top pin lies at its edge and the router
+shorted it to the upper macro's supply pin when they touched. The row of
+sites just under the notch line stops at the notch too, since the notch's
+obstructions take its upper rail. A row of three pairs of 256x64 is then about
 146 um wide, and two pairs of 256x128 about 99 um.
 
 * North band of the west arm: two rows of three pairs of 256x64, the
@@ -388,12 +397,15 @@ too, meeting their M4 supply pins), and a mesh on M8 and M9 that brings
 the supply in; M8 and M9 carry no signals. Static drop is limited to 3%
 per rail, with the macros at 3 mW (256x64) and 5 mW (256x128).
 
-The clock enters at the middle of the west edge. The tree is built on the
-register tree with the macros' clock pins hung on it after the
-registers, and the macros are clocked about 50 ps before the flip-flops
-that drive their inputs. Their 50 ps hold requirement is then met by the
-flip-flops' own clock to output without delay cells, and every read gains
-the same 50 ps.
+The clock enters at the middle of the west edge. The tree is built for
+the registers alone; then each macro's clock pin is hung on it behind a
+buffer of its own, on the tree net that brings the macro nearest to 50 ps
+ahead of the flip-flops that drive its inputs, so that their clock to
+output covers most of the macros' 50 ps hold requirement and every read
+gains the lead. The choice is made on placement parasitics and only
+falls short: at extraction 14 of the 20 macros are ahead of the
+registers' mean arrival at SS, by up to 59 ps, and six are up to 22 ps
+behind it, and a large share of the hold cells still pad macro inputs.
 
 Size
 ----
@@ -410,16 +422,19 @@ working sets, the block register and the input skid buffers. The count
 per unit is in the run records.
 
 ``LANES`` stays at 4, since fewer lanes cannot sustain a leaf every four
-cycles and a fifth is never fed. At this size a whole sign-off run is
-beyond the size known to fit this machine's memory in one level, which
-the first full pass has to settle.
+cycles and a fifth is never fed. The first full pass removed a global id
+that was stored and piped but never read, which brought the count to
+143,578 synthesized cells (33,692 registers) and 168,649 placed logic
+cells with 6,198 taps after the clock tree, hold and timing repair. A
+whole sign-off run of the block took about 100 minutes on six to eight
+cores, within the machine's memory.
 
 The outline follows from the count. With the synthesized cell area
 raised by 16% for scan, the clock tree, hold and repair, the free area of
 the L after macros and halos is sized for 62%. That gives a square
 bounding box of 293.76 um, with the notch from x = 176.256 um and
-y = 162.0 um, and an L of 70,762 um². At placement the cells fill 58.0% of
-the L's free area and 59.3% of the rows.
+y = 162.0 um, and an L of 70,813 um². At routing the logic cells and
+taps fill 59.6% of the L's free area and 61.4% of the rows.
 
 Verification
 ------------

@@ -1,11 +1,12 @@
 Runs
 ====
 
-Placed timing is at SS 0.63 V 100 C after detailed placement, with ideal
-clocks, placement parasitics, 5% derates and 27 ps uncertainty, before
-the clock tree; only the last run has a timing repair after placement. Hold is the worst hold slack
-at SS. No run has reached global routing, so overflow and router DRC
-figures do not exist yet.
+Runs 02 to 04 give placed timing at SS 0.63 V 100 C after detailed
+placement, with ideal clocks, placement parasitics, 5% derates and 27 ps
+uncertainty, and hold at SS. Runs 05 and 06 are routed: 05 gives the
+flow's own final report, 06 the sign-off command's worst slack over
+corners and modes (setup at SS, hold at FF). Overflow is the global
+router's count of overflowed edges before its repair.
 
 .. list-table::
    :header-rows: 1
@@ -62,5 +63,28 @@ figures do not exist yet.
      - 150,640
      - 26,774
 
+   * - ``05_clock_tree_and_route``, rows apart
+     - a426e18
+     - final (GDS)
+     - +19.7
+     - 0
+     - +11.8
+     - 7 edges
+     - 0
+     - 150,640
+     - 28,158
+   * - ``06_full_pass`` (sign-off ``full4``)
+     - b134541
+     - final (GDS), sign-off
+     - +10.3
+     - 0
+     - +6.2
+     - 14 edges
+     - 0
+     - 143,578
+     - 26,519
+
 Records: ``01_first_synthesis.rst`` (cell count per unit and the lane
-count), ``02_first_placement.rst``, ``03_placed_timing.rst``, ``04_placement_repair.rst``.
+count), ``02_first_placement.rst``, ``03_placed_timing.rst``, ``04_placement_repair.rst``,
+``05_clock_tree_and_route.rst``, ``06_full_pass.rst``. The sign-off
+command's recorded figures are in ``signoff.csv``.
