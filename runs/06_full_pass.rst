@@ -16,7 +16,8 @@ Result
 
 The verdict lines, shortened (the notes are left out). The run ended
 ``SIGNOFF FAIL`` on ``electrical`` alone; the miss was listed in
-``signoff/pending`` after the run, which turns that item open.
+``signoff/pending`` after the run; ``signoff run --only electrical`` on the
+same layout then read ``OPEN  electrical   12 of 13 items passed``.
 
 .. code-block:: text
 

@@ -123,9 +123,9 @@ already the flat timing of the whole block.
   guard that restores port buffers after that repair was tried, but as
   written it also buffered `blk_ready` and 18 more ports and left
   -18.2 ps of setup in the flow, so it is not in. A narrower rule, and a
-  new whole run, come next. With the row listed, `full4` reads OPEN
-  rather than FAIL; the run itself printed FAIL, since the row was added
-  after it.
+  new whole run, come next. `full4` printed FAIL, since the row was added
+  after it; `signoff run --only electrical` on the same layout then read
+  OPEN.
 - **Four-state reset check of the final netlist** (`make
   reset-x-netlist`) fails at the interface's minimum core reset of 16
   cycles: from power-up the ring's reset synchronizer is unknown for about
