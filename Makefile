@@ -30,9 +30,10 @@ include $(PROJECT)/tools/flow.mk
 synth: tech $(SYNTH_NETLIST)
 	cat $(SYNTH_DIR)/lytham_tpk.cells
 
-# The outline follows the synthesized area until flow/outline.mk is frozen.
-outline: synth
-	tclsh $(PROJECT)/flow/outline.tcl $(SYNTH_DIR)/lytham_tpk.cells $(OUTLINE)
+# The outline was set at RTL freeze from the frozen netlist's routed cell
+# area (flow/outline_figures.txt); flow/outline.mk is the committed result.
+outline:
+	tclsh $(PROJECT)/flow/outline.tcl $(PROJECT)/flow/outline_figures.txt $(OUTLINE)
 
 floorplan: tech orfs-floorplan
 

@@ -1,6 +1,11 @@
 #!/usr/bin/env tclsh
-# Outline of lytham_tpk from the synthesized cell area
-# usage: tclsh flow/outline.tcl CELL_SUMMARY SETTINGS_FILE
+# Outline of lytham_tpk from the frozen netlist's routed cell area
+# usage: tclsh flow/outline.tcl FIGURES SETTINGS_FILE
+#
+# FIGURES holds the routed logic and tap cell area and the area of the
+# macros with their halos, both measured on a routed layout of the frozen
+# netlist. The outline is the largest L on the grids whose free area (less
+# macros and halos) the routed cells fill to at least 62%.
 
 if {[llength $argv] != 2} {
   puts stderr "usage: tclsh flow/outline.tcl CELL_SUMMARY SETTINGS_FILE"
@@ -16,14 +21,16 @@ foreach line [split [read $handle] "\n"] {
   }
 }
 close $handle
-if {![dict exists $summary cell_area_um2]} {
-  puts stderr "outline: no cell_area_um2 in $summary_file"
-  exit 1
+foreach key {routed_cell_area_um2 macro_halo_area_um2} {
+  if {![dict exists $summary $key]} {
+    puts stderr "outline: no $key in $summary_file"
+    exit 1
+  }
 }
-set cell_area [dict get $summary cell_area_um2]
+set routed_area [dict get $summary routed_cell_area_um2]
+set macro_area [dict get $summary macro_halo_area_um2]
 
 # targets
-set growth 1.16
 set utilization 0.62
 set notch_x_share 0.60
 set notch_y_share 0.55
@@ -55,44 +62,61 @@ set store_width [expr {2 * $end_channel + 2 * $pair_width + $pin_channel}]
 set store_height [expr {$ram128_height + $halo}]
 set writer_width $store_width
 set writer_height [expr {$ram128_height + $halo}]
-set blocked_area [expr {$north_width * $north_height + $store_width * $store_height + $writer_width * $writer_height}]
 
-# area that the cells need, and the L that holds it beside the macros
-set routed_area [expr {$cell_area * $growth}]
+# The L whose free area the routed cells fill to the target, and its
+# bounding box
 set free_area [expr {$routed_area / $utilization}]
 set l_share [expr {1.0 - (1.0 - $notch_x_share) * (1.0 - $notch_y_share)}]
-set side_by_area [expr {sqrt(($free_area + $blocked_area) / $l_share)}]
+set box_by_area [expr {($free_area + $macro_area) / $l_share}]
 
 # the macro bands must fit: the north band in the west arm, the writer
 # staging in the south arm, and rows of cells below the writer staging
 set side_by_north [expr {$north_width / $notch_x_share}]
 set side_by_writer [expr {$writer_width / (1.0 - $notch_x_share)}]
 set side_by_height [expr {($writer_height + 3 * $min_row_width) / $notch_y_share}]
-set side [expr {max($side_by_area, $side_by_north, $side_by_writer, $side_by_height)}]
+set side_min [expr {max($side_by_north, $side_by_writer, $side_by_height)}]
 
-set width [snap_up $side $x_step]
-set height [snap_up $side $y_step]
-set notch_x [snap_up [expr {$notch_x_share * $width}] $x_step]
-set notch_y [snap_up [expr {$notch_y_share * $height}] $y_step]
-set l_area [expr {$width * $height - ($width - $notch_x) * ($height - $notch_y)}]
-set expected_util [expr {$routed_area / ($l_area - $blocked_area)}]
+proc snap_down {value step} {
+  expr {floor($value / $step + 1e-9) * $step}
+}
 
-puts "outline: synthesized cell area        [format %10.1f $cell_area] um2"
-puts "outline: expected routed cell area    [format %10.1f $routed_area] um2 (x $growth for scan, clock tree, hold and repair)"
+proc l_area {width height} {
+  global x_step y_step notch_x_share notch_y_share
+  set notch_x [snap_up [expr {$notch_x_share * $width}] $x_step]
+  set notch_y [snap_up [expr {$notch_y_share * $height}] $y_step]
+  list [expr {$width * $height - ($width - $notch_x) * ($height - $notch_y)}] $notch_x $notch_y
+}
+
+# height: the largest step of the row grid at or below the square's side;
+# width: the largest step of the site grid at which the L still holds no
+# more free area than the target allows
+set height [snap_down [expr {sqrt($box_by_area)}] $y_step]
+set width [snap_down [expr {$box_by_area / $height}] $x_step]
+while {[lindex [l_area $width $height] 0] - $macro_area > $free_area} {
+  set width [expr {$width - $x_step}]
+}
+if {$width < $side_min || $height < $side_min} {
+  puts stderr "outline: [format %.3f $width] x [format %.3f $height] um cannot hold the macro bands (side [format %.1f $side_min] um)"
+  exit 1
+}
+lassign [l_area $width $height] l_area notch_x notch_y
+set expected_util [expr {$routed_area / ($l_area - $macro_area)}]
+
+puts "outline: routed logic and tap cells [format %10.1f $routed_area] um2"
+puts "outline: macros and halos             [format %10.1f $macro_area] um2"
 puts "outline: free area at [format %.0f%% [expr {100 * $utilization}]]              [format %10.1f $free_area] um2"
-puts "outline: macro bands with channels    [format %10.1f $blocked_area] um2"
-puts "outline: L share of the square        [format %10.3f $l_share]"
-puts "outline: side by area                 [format %10.1f $side_by_area] um"
-puts "outline: side by north macro band     [format %10.1f $side_by_north] um"
-puts "outline: side by writer staging       [format %10.1f $side_by_writer] um (width) and [format %.1f $side_by_height] um (height)"
-puts "outline: die                          [format %.3f $width] x [format %.3f $height] um"
+puts "outline: L share of the box           [format %10.3f $l_share]"
+puts "outline: box by area                  [format %10.1f $box_by_area] um2"
+puts "outline: side for the macro bands     [format %10.1f $side_min] um"
+puts "outline: die                          [format %.3f $width] x [format %.3f $height] um, [format %.1f [expr {$width * $height}]] um2"
 puts "outline: notch                        x > [format %.3f $notch_x], y > [format %.3f $notch_y]"
 puts "outline: L area                       [format %10.1f $l_area] um2"
-puts "outline: expected utilization         [format %10.1f [expr {100 * $expected_util}]] % of the free L"
+puts "outline: expected utilization         [format %10.1f [expr {100 * $expected_util}]] % of the L less macros and halos"
 
 set handle [open $settings_file w]
-puts $handle "# Outline of lytham_tpk, generated by flow/outline.tcl from the synthesis cell summary"
-puts $handle "# (cell area [format %.1f $cell_area] um2). Keep this file as it is to freeze the outline."
+puts $handle "# Outline of lytham_tpk, generated by flow/outline.tcl from [file tail $summary_file]"
+puts $handle "# (routed logic and taps [format %.1f $routed_area] um2, macros and halos [format %.1f $macro_area] um2)."
+puts $handle "# Frozen at RTL freeze: regenerate only from a new frozen netlist's figures."
 puts $handle "export TPK_DIE_WIDTH = [format %.3f $width]"
 puts $handle "export TPK_DIE_HEIGHT = [format %.3f $height]"
 puts $handle "export TPK_NOTCH_X = [format %.3f $notch_x]"

@@ -79,3 +79,9 @@ top_supply_layer = "M9"        # M8 and M9 carry power
 [[goal]]
 figure = "bench_cycles_per_leaf"
 max = 4.0
+
+# outline at RTL freeze: the L's bounding box at which the frozen netlist's
+# routed logic and tap cells (26,694 um2) fill 62% of the L after macros and halos
+[[goal]]
+figure = "die_area_um2"
+max = 84300
