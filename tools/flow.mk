@@ -55,7 +55,7 @@ define stage_inputs
 3_1_place_gp_skip_io.odb: $(PROJECT)/flow/scan_stitch.tcl
 3_4_place_resized.odb: $(PROJECT)/flow/place_repair.tcl
 3_2_place_iop.odb: $(PROJECT)/flow/pins.tcl
-4_1_cts.odb: $(PROJECT)/flow/cts_pre.tcl $(PROJECT)/flow/cts_post.tcl $(PROJECT)/flow/scan_stitch.tcl
+4_1_cts.odb: $(PROJECT)/flow/cts_pre.tcl $(PROJECT)/flow/cts_post.tcl $(PROJECT)/flow/scan_stitch.tcl $(PROJECT)/flow/port_buffers.tcl
 endef
 export stage_inputs
 
