@@ -107,7 +107,7 @@ SCAN_CHAINS := $(TPK_OUT)/orfs/reports/asap7/lytham_tpk/base/scan_chains.txt
 scan-shift:
 	SCAN_SHIFT_OUT=$(BUILD)/scan_shift bash tools/scan_shift.sh $(FINAL_NETLIST) $(SCAN_CHAINS)
 
-# at the interface's minimum core reset of 16 cycles; see the README
+# both resets from power-up, the core's at its power-up minimum
 reset-x-netlist:
 	RESET_X_OUT=$(BUILD)/reset_x_netlist bash tools/reset_x_check.sh --netlist $(FINAL_NETLIST)
 
@@ -124,7 +124,7 @@ signoff: final
 SIGNOFF_JOBS ?= 6
 
 # the README's test command: what CI runs on every landing
-ci: model cases-check bench-signoff reset-x synth place check-floorplan early final check-route equivalence scan-shift
+ci: model cases-check bench-signoff reset-x synth place check-floorplan early final check-route equivalence scan-shift reset-x-netlist
 
 test: ci
 

@@ -75,10 +75,11 @@ named here is a testbench run (``+test=NAME``) or a flow run recorded in
      - High, undefined after reset
      - Every gate's enable includes its domain's synchronized reset.
      - Four-state reset check of the RTL; run ``scan`` (reset after
-       shift). On the final netlist the check fails at the minimum core
-       reset of 16 cycles, because at power-up the ring's synchronizer is
-       still unknown when the core's reset ends; it passes with 40 cycles
-       (open, see the README).
+       shift). On the final netlist the check failed with a 16-cycle
+       core reset from power-up, because the ring's synchronizer was still
+       unknown when the core's reset ended. The interface now gives a
+       power-up minimum of 66 core cycles (6 ring cycles), at which the
+       check of the final netlist passes in CI.
    * - 8
      - The macro rows did not fit the arms, and the outline was sized to
        exactly 62% of the synthesized area with no room for growth.

@@ -502,7 +502,8 @@ Resets
      - Clears
      - Keeps
    * - ``core_rst_n``
-     - 16 ``core_clk`` cycles
+     - 16 ``core_clk`` cycles; at power-up, until 6 ``ring_clk`` cycles
+       (60 ns, 66 ``core_clk`` cycles) after ``ring_rst_n`` falls
      - every leaf inside, the output buffer, the configuration in use
      - the ring's bytes, shadow and toggle
    * - ``ring_rst_n``
@@ -510,7 +511,12 @@ Resets
      - the ring's bytes, shadow and commit toggle
      - the configuration the core is using, and all core state
 
-Both clocks must run during a reset. A reset pin is taken through a
+Both clocks must run during a reset. At power-up both resets are
+asserted together from the start, and no flip-flop holds a known value:
+the core's reset must then last until the ring's reset has come through
+the ring's synchronizer and register (3 ``ring_clk`` cycles) and through
+the core's synchronizer of it, which the power-up minimum covers with a
+margin of about two. A reset pin is taken through a
 synchronizer, so the block enters reset four cycles of its clock after
 the pin falls and leaves it four cycles after the pin rises; it behaves
 normally until then. From four ``core_clk`` cycles after ``core_rst_n``

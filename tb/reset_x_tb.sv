@@ -63,7 +63,9 @@ module reset_x_tb;
     .scan_out        (scan_out)
   );
 
-  int core_reset_cycles = 16;
+  // power-up: both resets from the first edge, the core's for its power-up
+  // minimum (interface, Resets)
+  int core_reset_cycles = 66;
   int ring_reset_cycles = 8;
   int unsigned seed = 1;
   int unsigned rng_state;

@@ -19,6 +19,11 @@ module tpk_tb;
   localparam real RING_DRIVE_NS  = 2.5;
   localparam int  CORE_RESET_MIN = 16;
   localparam int  RING_RESET_MIN = 8;
+  // At power-up no flip-flop holds a known value, so the core's reset must
+  // last until the ring's reset has come through the ring's synchronizer
+  // and the core's copy of it: 6 ring cycles (60 ns) after ring_rst_n
+  // falls, 66 core cycles (interface, Resets).
+  localparam int  POWER_ON_CORE_RESET = 66;
   localparam int  READY_WITHIN   = 80;
 
   // Both resets reach the flip-flops through a two-flop synchronizer, one
@@ -223,7 +228,7 @@ module tpk_tb;
   int core_reset_req = 0;
   bit core_release_req = 1'b0;
   bit core_in_reset = 1'b1;
-  int core_reset_len = 20;
+  int core_reset_len = POWER_ON_CORE_RESET;
   int core_reset_edges = 0;
   int core_reset_grace = POWER_ON_GRACE;
   int next_core_grace = CORE_GRACE;
