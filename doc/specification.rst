@@ -467,3 +467,79 @@ decodes every block it writes back to the leaf's triangles. Its runs:
 Assertions in the RTL cover the probe latency and the strip former's
 staging schedule. A four-state simulation checks that no control output
 is unknown after reset.
+
+Mutants that no port sequence reveals
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Four mutants of the sign-off draw change no output under any sequence of
+inputs that the interface allows, including resets of the minimum length,
+commits at any cycle, scan shift with ``scan_en`` and ring resets, so no
+test can catch them. A fifth, which broke the writer's queueing while
+``blk_ready`` was low, is caught by the back-pressure runs, which hold
+``blk_ready`` low at the start of their first pass and require at least
+128 blocks inside before the inputs stop.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - Place
+     - Change
+     - Outcome
+   * - 97 (control)
+     - ``tpk_writer.sv``, ``u_writer.in_ready_q``
+     - ``blk_ready`` inverted as the select between the two next readies
+     - caught by ``test=backpressure``
+   * - 104 (control)
+     - ``tpk_lane.sv``, ``g_lane[2].u_lane.valid_q``
+     - reset of the stage valid bits lost
+     - no port sequence reveals it
+   * - 106 (control)
+     - ``tpk_pack_assemble.sv``, ``u_packer.u_assemble.u_s3_gate``
+     - reset taken out of the gate's enable
+     - no port sequence reveals it
+   * - 16 (all)
+     - ``tpk_pack_store.sv``, ``u_packer.u_store.g_store[2].u_capture_gate``
+     - gate's enable stuck at 1
+     - no port sequence reveals it
+   * - 23 (all)
+     - ``tpk_sync.sv``, ``u_cfg.u_toggle_sync.stage2_q``
+     - synchronized commit toggle inverted
+     - no port sequence reveals it
+
+**Lane 2's valid bits without their reset.** During a reset the five
+valid bits of the lane keep shifting in ``in_valid`` instead of clearing
+at once. ``in_valid`` needs the registered readies of all four lanes,
+which the reset clears at its first edge, so from the second reset cycle
+only zeros enter and the bits are empty six cycles into the reset. The
+reset reaches the lanes for at least 16 cycles, and the data registers
+that the stray bits load meanwhile are read only behind the output valid
+and the queue count, which the reset clears. Only a reset shorter than
+the interface's minimum tells the two apart.
+
+**Stage 3 gate of the block assembly without the reset.** Behind this
+gate there are only data registers (``s3_first_q`` to ``s3_base_q``),
+while the stage's valid bit is on the free-running clock with a reset of
+its own. The gate is open at every edge that loads a one into
+``s3_valid_q``, so the stage's data are fresh whenever it is valid. The
+stale data held over a reset only reach registers that are again read
+behind a valid bit, or that the first group of the next job starts
+afresh (the block register from zero, the running offsets from the
+job's base).
+
+**Capture gate of packer store macro 2 always open.** The capture
+register then takes the macro's read data at every edge, not only at the
+edge after a read returns. The packer reads ``capture`` only in the cycle
+after that edge, when ``fetch_valid_q[2]`` is high, and both designs load
+the same read data there. The two stay in step because a read is never
+issued on a pair that is being written in that cycle. In every other
+cycle the register's value is unused, so only the macro's power changes.
+
+**Commit toggle inverted after its synchronizer.** ``u_cfg`` only ever
+compares the synchronized toggle with ``seen_q``, and ``seen_q`` is only
+ever loaded from the synchronized toggle itself. A core reset puts the
+state machine in ``WAIT_RING``, and no comparison is used before the
+copy at the end of ``SETTLE`` has loaded ``seen_q``, so the reset value
+of ``seen_q`` is never compared. From then on the inversion stands on
+both sides of every compare, and each commit is seen in the same cycle
+as in the design.

@@ -45,6 +45,14 @@ module tpk_tb;
   localparam int  MAX_ERRORS     = 8;
   localparam real CYCLES_PER_LEAF_MAX = 4.0;
 
+  // The block writer queues 128 blocks (four 256x128 memories, eight words
+  // a block), so while blk_ready is held low the inputs must go on taking
+  // leaves until at least that many blocks are inside. The inputs count as
+  // stopped after FILL_QUIET cycles without a beat, far more than the
+  // pipeline's latency.
+  localparam int  WRITER_BLOCKS  = 128;
+  localparam int  FILL_QUIET     = 300;
+
   localparam int OP_IDLE   = 0;
   localparam int OP_SHIFT  = 'h100;
   localparam int OP_COMMIT = 'h200;
@@ -216,6 +224,7 @@ module tpk_tb;
   int gap_percent = 0, gap_max = 1;
   int ready_percent = 100;
   int stall_percent = 0, stall_max = 1, blk_stall = 0;
+  bit blk_hold = 1'b0;
 
   int out_seq = 0, out_blk = 0, out_cfg = -1, out_first = 0, out_count = 0;
   bit out_half = 1'b0;
@@ -660,7 +669,9 @@ module tpk_tb;
   endtask
 
   task automatic drive_block_ready();
-    if (blk_stall > 0) begin
+    if (blk_hold) begin
+      blk_ready = 1'b0;
+    end else if (blk_stall > 0) begin
       blk_stall--;
       blk_ready = 1'b0;
     end else if (stall_percent > 0 && chance(stall_percent)) begin
@@ -960,11 +971,38 @@ module tpk_tb;
       $display("FIGURE cycles %0d", seq_out[send_total - 1] - seq_start[0]);
   endtask
 
+  // Output held from the first leaf of a pass until the inputs stop, then
+  // the blocks of the leaves that are wholly inside are counted.
+  task automatic fill_buffers(int cfg);
+    int blocks, line, start;
+    string note = "";
+    blk_hold = 1'b1;
+    start = core_cycle;
+    while (core_cycle - ((progress_cycle > start) ? progress_cycle : start) < FILL_QUIET)
+      @(posedge core_clk);
+    blocks = 0;
+    for (int s = out_seq; s < tri_seq; s++) begin
+      line = count_line(cfg, seq_leaf[s]);
+      if (line < 0) fail($sformatf("%s has no blocks under configuration %012h",
+                                   leaf_text(seq_leaf[s], s), cfg_mem[cfg]));
+      else blocks += int'(count_mem[line][7:0]);
+    end
+    $display("tpk_tb: with blk_ready low the inputs stopped after %0d whole leaves, %0d blocks",
+             tri_seq - out_seq, blocks);
+    if (blocks < WRITER_BLOCKS) begin
+      if (vtx_seq >= send_limit) note = " (the pass ran out of leaves)";
+      fail($sformatf("with blk_ready low the inputs stopped at %0d blocks inside, fewer than the %0d that the writer holds%s",
+                     blocks, WRITER_BLOCKS, note));
+    end
+    blk_hold = 1'b0;
+  endtask
+
   // Runs
   // Every leaf under every configuration of the case, one pass each. The
   // next configuration is committed once the vertex stream has taken the
-  // last leaf of a pass, while the rest of the pass is still inside.
-  task automatic run_plain(int gaps, int ready, int stalls, int passes);
+  // last leaf of a pass, while the rest of the pass is still inside. With
+  // fill set, the first pass starts against a stalled output.
+  task automatic run_plain(int gaps, int ready, int stalls, int passes, bit fill);
     int pass_leaves;
     gap_percent = gaps;
     gap_max = 4;
@@ -983,6 +1021,7 @@ module tpk_tb;
       commit_config(cfg_mem[c]);
       wait_core(COMMIT_SETTLE + 2);
       send_limit += pass_leaves;
+      if (fill && c == 0) fill_buffers(c);
     end
     wait_all_out();
     idle_tail();
@@ -1331,11 +1370,11 @@ module tpk_tb;
 
     case (test_name)
       "workload":     run_workload();
-      "splits":       run_plain(15, 75, 1, 1);
-      "dedup":        run_plain(15, 75, 1, 1);
-      "malformed":    run_plain(15, 75, 1, 1);
-      "edges":        run_plain(15, 75, 1, 1);
-      "backpressure": run_plain(40, 50, 2, (n_leaves < 100) ? 2 : 1);
+      "splits":       run_plain(15, 75, 1, 1, 1'b0);
+      "dedup":        run_plain(15, 75, 1, 1, 1'b0);
+      "malformed":    run_plain(15, 75, 1, 1, 1'b0);
+      "edges":        run_plain(15, 75, 1, 1, 1'b0);
+      "backpressure": run_plain(40, 50, 2, (n_leaves < 100) ? 2 : 1, 1'b1);
       "commits":      run_commits();
       "resets":       run_resets();
       "scan":         run_scan();
