@@ -54,8 +54,10 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export TNS_END_PERCENT = 100
 export POST_RESIZE_TCL = $(TPK_ROOT)/flow/place_repair.tcl
 
-# M8 and M9 need a resistance before the final report
-export PRE_FINAL_REPORT_TCL = $(TPK_ROOT)/flow/upper_rc.tcl
+# M8 and M9 need a resistance before the final report, and the ECO stage
+# runs ahead of it with the technology set-up's don't-use list
+export PRE_FINAL_REPORT_TCL = $(TPK_ROOT)/flow/final_pre.tcl
+export TPK_DONT_USE = $(TECH_DONT_USE)
 
 # clock tree: macros off the tree builder's nets and back on the register
 # tree after it, then the constraints again and timing repair
@@ -66,3 +68,6 @@ export TPK_SDC_FILE = $(TPK_ROOT)/constraints/lytham_tpk.sdc
 export TPK_MACRO_CLOCK_BUFFER = BUFx4_ASAP7_75t_L
 export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 0
+
+# global routing: macro clock taps chosen again on global-route parasitics
+export PRE_GLOBAL_ROUTE_TCL = $(TPK_ROOT)/flow/grt_pre.tcl

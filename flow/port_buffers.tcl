@@ -16,6 +16,24 @@ proc tpk_ports::is_buffer {inst} {
   regexp $buffer_pattern [[$inst getMaster] getName]
 }
 
+# ports whose net meets a cell other than a buffer
+proc tpk_ports::missing {} {
+  set found {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK} || [$bterm getName] in {core_clk ring_clk}} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {![is_buffer [$iterm getInst]]} {
+        lappend found [$bterm getName]
+        break
+      }
+    }
+  }
+  return $found
+}
+
 proc tpk_ports::guard {} {
   set block [ord::get_db_block]
   set buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
@@ -55,26 +73,30 @@ proc tpk_ports::guard {} {
       continue
     }
 
-    # a new buffer beside the pin takes over the port's side of the net
+    # a new buffer beside the pin takes the cells over onto a net of its
+    # own; the port keeps its net, which is named after it
     set box [$bterm getBBox]
     set buffer [odb::dbInst_create $block $buffer_master "port_buffer_$added"]
     $buffer setLocation [$box xMin] [$box yMin]
     $buffer setPlacementStatus PLACED
-    set port_net [odb::dbNet_create $block "port_net_$added"]
-    $bterm disconnect
-    $bterm connect $port_net
+    set inner_net [odb::dbNet_create $block "port_net_$added"]
+    foreach iterm [$net getITerms] {
+      set pin [$iterm getMTerm]
+      set inst [$iterm getInst]
+      $iterm disconnect
+      [$inst findITerm [$pin getName]] connect $inner_net
+    }
     if {$input} {
-      [$buffer findITerm A] connect $port_net
-      [$buffer findITerm Y] connect $net
-    } else {
       [$buffer findITerm A] connect $net
-      [$buffer findITerm Y] connect $port_net
+      [$buffer findITerm Y] connect $inner_net
+    } else {
+      [$buffer findITerm A] connect $inner_net
+      [$buffer findITerm Y] connect $net
     }
     $buffer setDoNotTouch 1
-    puts "port_buffers: $name met [llength $cells] cells, not all buffers; [$buffer getName] added"
+    puts "port_buffers: $name met [join [lsort -unique [lmap inst $cells {[$inst getMaster] getName}]] {, }]; [$buffer getName] added"
     incr added
   }
   puts "port_buffers: $added buffers added, $kept port buffers kept from later repair"
 }
 
-tpk_ports::guard

@@ -1,0 +1,159 @@
+# ECO on the routed database, ahead of the final report. The layout is
+# extracted as sign-off extracts it, each corner reads its own copy of the
+# parasitics, and what is left of hold and setup (and any port without its
+# buffer) is repaired. Only new, resized and moved cells are placed again,
+# only their nets are routed again, and every change goes to eco.rpt.
+
+namespace eval tpk_eco {
+  variable here [file dirname [info script]]
+  variable hold_margin [expr {[info exists ::env(TPK_ECO_HOLD_MARGIN)] ? $::env(TPK_ECO_HOLD_MARGIN) : 4.0}]
+  variable setup_margin [expr {[info exists ::env(TPK_ECO_SETUP_MARGIN)] ? $::env(TPK_ECO_SETUP_MARGIN) : 5.0}]
+  variable cuts {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3}
+}
+
+proc tpk_eco::say {file text} {
+  puts "eco: $text"
+  puts $file $text
+}
+
+# extraction with the cut resistances of the platform's RC settings, the
+# corners each reading the same parasitics
+proc tpk_eco::extract {name} {
+  variable cuts
+  set tech [ord::get_db_tech]
+  dict for {layer ohms} $cuts {
+    [$tech findLayer $layer] setResistance $ohms
+  }
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  set spef [file join $::env(RESULTS_DIR) $name.spef]
+  write_spef $spef
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $spef
+  }
+
+  # port budgets count from the mean clock arrival, as sign-off takes it
+  # from the extracted layout
+  set ::clock_tree_built 1
+  source $::env(TPK_SDC_FILE)
+  set_propagated_clock [all_clocks]
+}
+
+proc tpk_eco::slacks {} {
+  list [worst_slack -max] [worst_slack -min]
+}
+
+proc tpk_eco::ps {value} {
+  format %.1f $value
+}
+
+proc tpk_eco::snapshot {} {
+  set cells {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+  }
+  return $cells
+}
+
+proc tpk_eco::run {} {
+  variable here
+  variable hold_margin
+  variable setup_margin
+  set block [ord::get_db_block]
+  set file [open [file join $::env(REPORTS_DIR) eco.rpt] w]
+  set_propagated_clock [all_clocks]
+
+  extract eco_before
+  lassign [slacks] setup hold
+  say $file "before: worst setup [ps $setup] ps, worst hold [ps $hold] ps (extracted, each corner)"
+
+  source [file join $here port_buffers.tcl]
+  set ports [tpk_ports::missing]
+  say $file "ports meeting logic without a buffer: [llength $ports] [join $ports]"
+  set need_hold [expr {$hold < $hold_margin}]
+  set need_setup [expr {$setup < $setup_margin}]
+  if {!$need_hold && !$need_setup && ![llength $ports]} {
+    say $file "no change: setup and hold meet the stage's margins ($setup_margin and $hold_margin ps), every port has its buffer"
+    close $file
+    return
+  }
+
+  # repair, with fillers out of the way and the global router told
+  set fillers {}
+  foreach inst [$block getInsts] {
+    if {[string match FILLER_* [$inst getName]]} {
+      dict set fillers [[$inst getMaster] getName] 1
+    }
+  }
+  remove_fillers
+  set_dont_use $::env(TPK_DONT_USE)
+  global_route -start_incremental
+  set before [snapshot]
+  if {[llength $ports]} {
+    tpk_ports::guard
+  }
+  if {$need_hold} {
+    repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -verbose
+  }
+  if {$need_setup} {
+    repair_timing -setup -setup_margin $setup_margin -verbose
+  }
+
+  # legalize only what changed
+  set changed {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name] || [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
+      lappend changed $inst
+    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  detailed_placement
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} {
+      $inst setPlacementStatus PLACED
+    }
+  }
+
+  # nets of the changed cells are routed again
+  set nets {}
+  foreach inst $changed {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        dict set nets [$net getName] $net
+      }
+    }
+  }
+  dict for {name net} $nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  global_route -end_incremental
+  detailed_route -output_drc [file join $::env(REPORTS_DIR) eco_drc.rpt] -verbose 1
+  filler_placement [dict keys $fillers]
+  global_connect
+
+  set added 0
+  set resized 0
+  foreach inst $changed {
+    set name [$inst getName]
+    if {[dict exists $before $name]} {
+      incr resized
+      puts $file "resized $name [lindex [dict get $before $name] 0] -> [[$inst getMaster] getName]"
+    } else {
+      incr added
+      puts $file "added $name [[$inst getMaster] getName]"
+    }
+  }
+  extract eco_after
+  lassign [slacks] setup hold
+  say $file "changed: $added cells added, $resized resized, [dict size $nets] nets routed again"
+  say $file "after: worst setup [ps $setup] ps, worst hold [ps $hold] ps (extracted, each corner)"
+  close $file
+}
+
+tpk_eco::run
