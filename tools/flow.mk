@@ -55,9 +55,12 @@ define stage_inputs
 3_1_place_gp_skip_io.odb: $(PROJECT)/flow/scan_stitch.tcl
 3_4_place_resized.odb: $(PROJECT)/flow/place_repair.tcl
 3_2_place_iop.odb: $(PROJECT)/flow/pins.tcl
-4_1_cts.odb: $(PROJECT)/flow/cts_pre.tcl $(PROJECT)/flow/cts_post.tcl $(PROJECT)/flow/scan_stitch.tcl $(PROJECT)/flow/port_buffers.tcl
+4_1_cts.odb: $(PROJECT)/flow/cts_pre.tcl $(PROJECT)/flow/cts_post.tcl $(PROJECT)/flow/macro_clock.tcl $(PROJECT)/flow/scan_stitch.tcl $(PROJECT)/flow/port_buffers.tcl
+5_1_grt.odb: $(PROJECT)/flow/grt_pre.tcl $(PROJECT)/flow/macro_clock.tcl
+6_report.log: $(PROJECT)/flow/final_pre.tcl $(PROJECT)/flow/eco.tcl $(PROJECT)/flow/upper_rc.tcl $(PROJECT)/flow/port_buffers.tcl
 endef
 export stage_inputs
+ORFS_LOGS = $(TPK_OUT)/orfs/logs/asap7/lytham_tpk/base
 
 orfs-inputs: $(SYNTH_NETLIST)
 	mkdir -p $(RESULTS)
@@ -65,10 +68,10 @@ orfs-inputs: $(SYNTH_NETLIST)
 	cmp -s $(SDC) $(RESULTS)/1_2_yosys.sdc || cp $(SDC) $(RESULTS)/1_2_yosys.sdc
 	echo "$$stage_inputs" | while IFS=: read -r result files; do \
 	  [ -n "$$result" ] || continue; \
-	  stamp=$(RESULTS)/.inputs.$${result%.odb}; \
+	  stamp=$(RESULTS)/.inputs.$${result%.*}; \
 	  md5sum $$files > $$stamp.new; \
 	  if ! cmp -s $$stamp.new $$stamp; then \
-	    echo "inputs of $${result%.odb} changed"; rm -f $(RESULTS)/$$result; mv $$stamp.new $$stamp; \
+	    echo "inputs of $${result%.*} changed"; rm -f $(RESULTS)/$$result $(ORFS_LOGS)/$$result; mv $$stamp.new $$stamp; \
 	  else rm -f $$stamp.new; fi; \
 	done
 
