@@ -2,9 +2,15 @@
 # (first choice of tap, placement parasitics) and for global routing (the
 # choice again on global-route parasitics).
 
+# The macros need their 50 ps of hold at every corner, and hold is judged
+# at the fast corner, where the tree's delays shrink by about half and the
+# macro's own wire does not. The lead is therefore aimed for at the fast
+# corner, which puts the macros about 100 ps ahead at the slow one; the
+# paths into the macros have more than 250 ps of setup to spare there.
 namespace eval tpk_cts {
   variable lead 50.0
-  variable ps_per_um 0.5
+  variable lead_corner fast
+  variable ps_per_um 0.3
   variable tries 10
 }
 
@@ -16,8 +22,22 @@ proc tpk_cts::arrival {pin_name} {
   return $value
 }
 
+# late rising arrival at a pin at the corner of the lead
+proc tpk_cts::lead_arrival {pin_name} {
+  variable lead_corner
+  set pin [get_pins $pin_name]
+  if {[catch {with_output_to_variable text [list report_arrival -scene $lead_corner -digits 6 $pin]}]} {
+    with_output_to_variable text [list report_arrival -corner $lead_corner -digits 6 $pin]
+  }
+  if {![regexp {\(\S+ \^\) r\s+([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+    error "macro_clock: no rising arrival at $pin_name at the $lead_corner corner in: $text"
+  }
+  return $late
+}
+
 # {net parity} of the tree below a net: through the tree's buffers and
-# inverters, never through clock gates or into registers
+# inverters, never through clock gates, into registers or through the
+# macros' and the skew step's own buffers
 proc tpk_cts::subtree {net} {
   set found [list [list $net 0]]
   set queue [list [list $net 0]]
@@ -30,6 +50,9 @@ proc tpk_cts::subtree {net} {
       }
       set inst [$iterm getInst]
       set master [[$inst getMaster] getName]
+      if {[string match tpk_* [$inst getName]]} {
+        continue
+      }
       if {[regexp {^(BUF|CKINVDC|INV)} $master kind] && [llength [$inst getITerms]] <= 4} {
         foreach out [$inst getITerms] {
           if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
@@ -85,7 +108,7 @@ proc tpk_cts::hang_macros {} {
     set arrivals {}
     foreach start [get_fanin -to [get_pins $inputs] -startpoints_only -flat] {
       if {[get_property $start is_register_clock]} {
-        lappend arrivals [arrival [get_full_name $start]]
+        lappend arrivals [lead_arrival [get_full_name $start]]
       }
     }
     if {![llength $arrivals]} {
@@ -133,7 +156,7 @@ proc tpk_cts::hang_macros {} {
         lassign [[$iterm getInst] getLocation] x y
         set distance [expr {min($distance, (abs($x - $buffer_x) + abs($y - $pin_y)) / double($dbu))}]
       }
-      set guess [expr {[arrival $pin] + 25.0 + $ps_per_um * $distance}]
+      set guess [expr {[lead_arrival $pin] + 15.0 + $ps_per_um * $distance}]
       lappend ranked [list [expr {abs($guess - $target)}] $net $distance]
     }
     set best {}
@@ -141,7 +164,7 @@ proc tpk_cts::hang_macros {} {
       lassign $candidate guess net distance
       $buffer_in connect $net
       estimate_parasitics -placement
-      set at [arrival "$macro_name/clk"]
+      set at [lead_arrival "$macro_name/clk"]
       if {![llength $best] || abs($at - $target) < abs([lindex $best 1] - $target)} {
         set best [list $net $at $distance]
       }
@@ -155,11 +178,11 @@ proc tpk_cts::hang_macros {} {
 
   estimate_parasitics -placement
   set file [open $::env(REPORTS_DIR)/macro_clocks.rpt w]
-  puts $file "Clock arrival at each macro against the mean at the registers that drive it (ps, slow corner, placement parasitics)"
+  puts $file "Clock arrival at each macro against the mean at the registers that drive it (ps, $::tpk_cts::lead_corner corner, placement parasitics)"
   puts $file [format "%-44s %-28s %5s %9s %9s %9s %7s" macro tree_net regs regs_ps macro_ps lead_ps dist_um]
   foreach row $report {
     lassign $row macro_name net_name count mean distance
-    set macro_at [arrival "$macro_name/clk"]
+    set macro_at [lead_arrival "$macro_name/clk"]
     puts $file [format "%-44s %-28s %5d %9.1f %9.1f %9.1f %7.1f" \
       $macro_name $net_name $count $mean $macro_at [expr {$mean - $macro_at}] $distance]
   }
@@ -180,7 +203,7 @@ proc tpk_cts::driver_mean {macro} {
   set arrivals {}
   foreach start [get_fanin -to [get_pins $inputs] -startpoints_only -flat] {
     if {[get_property $start is_register_clock]} {
-      lappend arrivals [arrival [get_full_name $start]]
+      lappend arrivals [lead_arrival [get_full_name $start]]
     }
   }
   if {![llength $arrivals]} {
@@ -222,7 +245,7 @@ proc tpk_cts::retap {tolerance report_file} {
     set pin_y [expr {([$clk_box yMin] + [$clk_box yMax]) / 2}]
     set mean [driver_mean $macro]
     set target [expr {$mean - $lead}]
-    set before [arrival "$macro_name/clk"]
+    set before [lead_arrival "$macro_name/clk"]
     set now_net [$buffer_in getNet]
     set first [$now_net getName]
     if {abs($before - $target) <= $tolerance} {
@@ -231,7 +254,7 @@ proc tpk_cts::retap {tolerance report_file} {
     }
 
     # delay through the macro's buffer and its wire, taken as it is now
-    set offset [expr {$before - [arrival [lindex [driver_pin $now_net] 1]]}]
+    set offset [expr {$before - [lead_arrival [lindex [driver_pin $now_net] 1]]}]
     lassign $home home_x home_y
     set offset [expr {$offset - $ps_per_um * (abs($home_x - $pin_x) + abs($home_y - $pin_y)) / double($dbu)}]
     set ranked {}
@@ -260,7 +283,7 @@ proc tpk_cts::retap {tolerance report_file} {
       if {![llength $spot]} {
         continue
       }
-      set guess [expr {[arrival [lindex $driver 1]] + $offset + $ps_per_um * $distance}]
+      set guess [expr {[lead_arrival [lindex $driver 1]] + $offset + $ps_per_um * $distance}]
       lappend ranked [list [expr {abs($guess - $target)}] $net $spot]
     }
     set best [list $now_net $before $home]
@@ -272,7 +295,7 @@ proc tpk_cts::retap {tolerance report_file} {
       $buffer_inst setLocation {*}$spot
       global_route -end_incremental
       estimate_parasitics -global_routing
-      set at [arrival "$macro_name/clk"]
+      set at [lead_arrival "$macro_name/clk"]
       if {abs($at - $target) < abs([lindex $best 1] - $target)} {
         set best [list $net $at $spot]
       }
@@ -287,7 +310,7 @@ proc tpk_cts::retap {tolerance report_file} {
     if {$net ne $now_net} {
       incr moved
     }
-    set after [arrival "$macro_name/clk"]
+    set after [lead_arrival "$macro_name/clk"]
     puts "macro_clock: $macro_name from $first to [$net getName], lead [format %.1f [expr {$mean - $before}]] -> [format %.1f [expr {$mean - $after}]] ps"
     lappend rows [list $macro_name $first [$net getName] $mean $before $after]
   }
@@ -295,7 +318,7 @@ proc tpk_cts::retap {tolerance report_file} {
   puts "macro_clock: $moved macros moved to other taps"
 
   set file [open $report_file w]
-  puts $file "Macro clock lead on global-route parasitics, slow corner (ps)"
+  puts $file "Macro clock lead on global-route parasitics, $::tpk_cts::lead_corner corner (ps)"
   puts $file [format "%-44s %-28s %-28s %9s %9s %9s" macro tap_before tap_after regs_ps lead_before lead_after]
   foreach row $rows {
     lassign $row macro_name first last mean before after
