@@ -91,6 +91,14 @@ check-route:
 # LAYOUT_SPEF (a sign-off run's parasitics folder) on extracted wires
 LAYOUT_SPEF ?=
 
+# hold cells by class, macro clock lead and setup path classes
+closure-report:
+	TPK_DEF=$(FINAL_DEF) \
+	  TPK_LEFS="$(TECH_LEFS) $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_SL_1x_220121a.lef" \
+	  TPK_SDC=$(SDC) TPK_SLOW_LIBS="$(TECH_SLOW_LIBS)" TPK_FAST_LIBS="$(TECH_FAST_LIBS)" \
+	  TPK_SPEF=$(LAYOUT_SPEF) TPK_REPORT=$(TPK_OUT)/final/closure_report.txt \
+	  openroad -no_init -exit -threads 1 $(PROJECT)/scripts/closure_report.tcl
+
 layout-report:
 	TPK_DEF=$(FINAL_DEF) \
 	  TPK_LEFS="$(TECH_LEFS) $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_SL_1x_220121a.lef" \
@@ -112,14 +120,19 @@ reset-x-netlist:
 	RESET_X_OUT=$(BUILD)/reset_x_netlist bash tools/reset_x_check.sh --netlist $(FINAL_NETLIST)
 
 # The whole sign-off run on a layout rebuilt from the RTL, then the
-# project's own figures. The four-state reset check of the netlist comes
-# last, since it is a listed miss (see the README).
-.PHONY: signoff
+# project's own checks and figures. Every step runs, and the target fails
+# if any of them failed.
+.PHONY: signoff closure-report layout-report
 signoff: final
-	signoff run signoff/lytham_tpk.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/lytham_tpk
-	$(MAKE) layout-report LAYOUT_SPEF=$(BUILD)/signoff/lytham_tpk/parasitics
-	$(MAKE) scan-shift
-	$(MAKE) reset-x-netlist
+	status=0; \
+	signoff run signoff/lytham_tpk.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/lytham_tpk || status=1; \
+	$(MAKE) layout-report LAYOUT_SPEF=$(BUILD)/signoff/lytham_tpk/parasitics || status=1; \
+	$(MAKE) closure-report LAYOUT_SPEF=$(BUILD)/signoff/lytham_tpk/parasitics || status=1; \
+	$(MAKE) check-floorplan || status=1; \
+	$(MAKE) scan-shift || status=1; \
+	$(MAKE) reset-x || status=1; \
+	$(MAKE) reset-x-netlist || status=1; \
+	exit $$status
 
 SIGNOFF_JOBS ?= 6
 

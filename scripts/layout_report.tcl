@@ -478,6 +478,9 @@ if {[catch {
     say [format "%-20s %10.1f %7.1f%% %13.1f%%" $label $area [expr {100 * $area / $row_area}] [expr {100 * $area / $free_area}]]
   }
   say [format "The rows hold %.1f um2, the L less macros and 2 um halos %.1f um2." $row_area $free_area]
+  set routed_share [expr {100 * ($logic_area + $tap_area) / $free_area}]
+  say [format "Logic and taps fill %.1f%% of the L less macros and halos, against the outline's 62%% (%+.1f points)." \
+    $routed_share [expr {$routed_share - 62.0}]]
 } message]} {
   fail "utilization: $message"
 }
