@@ -10,9 +10,14 @@ Views
 -----
 
 ``make views`` writes the hand-off views from the routed database into
-``build/lytham_tpk/views/``. It never rebuilds the layout, and it stops
-with an error when there is no routed database yet (run ``make final``
-first).
+``build/lytham_tpk/views/``. It never rebuilds the layout. It needs the
+routed database and the final GDS (``make final``) and the parasitics of a
+sign-off run on the same layout, which ``make signoff`` leaves in
+``build/signoff/lytham_tpk/parasitics/``. ``VIEWS_SPEF`` names another
+parasitics folder, with ``SS.spef``, ``TT.spef`` and ``FF.spef`` in it.
+The target stops with an error when any of these is missing. Every view
+follows the database, so the outline, the notch and the figures below
+change with the layout.
 
 .. list-table::
    :header-rows: 1
@@ -22,50 +27,139 @@ first).
      - Contents
    * - Layout
      - ``lytham_tpk.gds``
-     - The routed GDS, with the cells merged in
+     - The final GDS that sign-off reads, with the cells merged in
    * - Abstract
      - ``lytham_tpk.lef``
-     - Signal pins on M4 to M7, and ``VDD`` and ``VSS`` on the M9 straps
-       and the grid's ends at the edges. Every used layer is obstructed
-       except over the notch.
+     - Signal pins on the layers they have in the layout, ``VDD`` and
+       ``VSS`` with every M8 and M9 strap and the grid's ends at the
+       edges, and obstructions on M1 to M7 over the L
+   * - Netlists
+     - ``lytham_tpk.v``, ``lytham_tpk_physical.v``
+     - The first without fill, tap and decap cells, the second with every
+       cell and its supply pins
+   * - Parasitics
+     - ``lytham_tpk_ss.spef``, ``lytham_tpk_tt.spef``, ``lytham_tpk_ff.spef``
+     - The sign-off run's extraction, one file a corner
+   * - Constraints
+     - ``lytham_tpk_func_ss.sdc``, ``lytham_tpk_shift_ss.sdc`` and so on
+     - One file per mode and corner, in ps and fF
    * - Timing models
      - ``lytham_tpk_ss.lib``, ``lytham_tpk_tt.lib``, ``lytham_tpk_ff.lib``
      - One cell ``lytham_tpk`` in the library ``lytham_tpk_ss``,
        ``lytham_tpk_tt`` or ``lytham_tpk_ff``, in ps and fF
-   * - Netlist
-     - ``lytham_tpk.v``
-     - Without fill, tap and decap cells
-   * - Parasitics
-     - ``lytham_tpk.spef``
-     - Extracted from the routed wires with the platform's rules
+   * - Model constraints
+     - ``lytham_tpk_model_ss.sdc`` and so on
+     - The constraints each model was written from
 
-We extract once and use the same SPEF at every corner, because the ASAP7
-platform has a single set of extraction rules.
+The abstract is a block of the die's full size, because the technology LEF
+has no overlap layer that could draw an L. The L shows in the
+obstructions, which cover it whole on M1 to M7 and leave the notch open,
+so the neighbour's cells and wires can use the notch once the cluster's
+placer is told that it is free. M8 and M9 carry nothing of ours but the
+supply straps, and each strap is a shape of its pin, so the cluster can
+route between them. The layers are taken from the database. We obstruct
+every routing layer up to the highest one with a signal wire, and put the
+supply straps above it into the pins.
+
+The constraints files are the project constraints resolved for one mode
+and one corner. Each holds the commands of its own mode only, every
+exception keeps the comment that gives its reason, and nothing is
+sourced, so plain OpenSTA reads them once the netlist is linked::
+
+   read_liberty ...        ;# the corner's cells and both fakeram views
+   read_verilog lytham_tpk.v
+   link_design lytham_tpk
+   read_sdc lytham_tpk_func_ss.sdc
+   read_spef lytham_tpk_ss.spef
+
+Our constraints count the port budgets from the clock's arrival at the
+block's registers. They take a register near the mean arrival as the
+reference pin, and OpenSTA then counts ``-max`` delays from its late
+arrival and ``-min`` delays from its early one. The views hold the mean
+early and late arrival over all registers (macros and clock gates left
+out) as figures instead, measured at the file's corner with that corner's
+parasitics. Input delays add them and output delays subtract them. In mode
+func at SS, for example, ``core_clk_late`` is 456.390 ps, so the ``-max``
+delay of ``vtx_valid`` is 410 + 456.390 = 866.390 ps. On the current
+layout both modes give the same figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - ``core_clk`` early, late
+     - ``ring_clk`` early, late
+   * - SS
+     - 388.828 ps, 456.390 ps
+     - 304.491 ps, 346.556 ps
+   * - TT
+     - 278.485 ps, 325.652 ps
+     - 214.908 ps, 244.777 ps
+   * - FF
+     - 216.504 ps, 252.142 ps
+     - 163.894 ps, 186.655 ps
+
+At every corner the mean lies within 2 ps of the reference register's
+arrival that sign-off took (1.6 ps at most, for ``core_clk`` at SS), so
+port paths time within 2 ps of sign-off. At SS in mode func, the setup
+slack of ``blk_ready`` is 11.8 ps against sign-off's 10.3 ps, and the hold
+slack of ``scan_in[1]`` 20.2 ps against 18.6 ps. Inputs come out about
+1.5 ps better and outputs about 1.5 ps worse than at sign-off.
+
+In mode shift, the platform's Liberty stops the clock at every clock gate,
+because the gate's ``CLK`` to ``GCLK`` arc has a ``when`` condition and
+OpenSTA passes no rising edge through a gate whose ``SE`` is held at 1.
+Read the shift constraints with copies of the ``SEQ`` libraries without
+that condition, as sign-off does, or the gated registers lose their clock.
 
 Each timing model is written in a session of its own with only its
 corner's libraries loaded. With several corners in one session, every
 model would get the slow clock-to-output, which hides hold misses at the
-cluster. The models are in function mode, with the clocks propagated
-through the built tree, so the clock-to-output and the setup and hold
-arcs include the tree's latency. They are written from a copy of the
-constraints without the ``set_driving_cell`` line
-(``lytham_tpk_views.sdc`` in the same folder), because a driving cell on
-the clock port can be counted into every arc. Path exceptions with ``-to``
-or ``-through`` stay out of the models. In our constraints these are the
-bounds on the ``ring_clk`` crossings into the core.
+cluster. The models are in mode func, with the clocks propagated through
+the built tree, so the clock-to-output and the setup and hold arcs include
+the tree's latency, and each clock pin carries the tree's insertion delay.
+They are written from constraints without ``set_driving_cell``, because a
+driving cell on the clock port is counted into every arc. Path exceptions
+with ``-to`` or ``-through`` stay out of the models. In our constraints
+these are the bounds on the ``ring_clk`` crossings into the core.
 
-The abstract is the full square in size, because the technology LEF has
-no overlap layer for an L outline. Its obstructions cover the L only, so
-the neighbour's cells and wires can use the notch once the cluster's
-placer is told that the notch is free.
+The target ends by reading every view back, and fails if any check fails.
+The check takes the ports of the RTL's top module and holds every view to
+them, names and directions alike, with ``VDD`` and ``VSS`` added where a
+view has supplies.
 
-The target ends by checking the views in OpenROAD, and fails if a check
-fails. The abstract must be readable with the technology LEF, and the
-abstract and every timing model must have every port of the routed block
-with its direction. The abstract must leave the notch free. The fast
-model's clock-to-output must be smaller than the slow one's. On the
-current layout, ``core_clk`` to ``blk_valid`` reads 613 ps at SS, 438 ps
-at TT and 338 ps at FF, at the first point of each table.
+- The abstract must be readable with the technology LEF, have the die's
+  size, every pin on the layers of the layout and every signal pin at the
+  edge, all supply straps in the pins, the whole L obstructed on M1 to M7,
+  no other obstruction and nothing in the notch.
+- Each timing model must be readable, give every output an arc from its
+  clock and every other input setup and hold arcs (none for ``scan_en``,
+  which is held, and no hold for the two resets), and the fast model's
+  clock-to-output must be below the slow one's. On the current layout,
+  ``core_clk`` to ``blk_valid`` reads 664.53 ps at SS, 470.38 ps at TT and
+  361.76 ps at FF, at the first point of each table.
+- Both netlists must hold the layout's cells, the first none of the fill,
+  tap and decap cells.
+- The GDS must be the final GDS, with one top cell of the die's size and
+  no metal or via in the notch.
+- Each parasitics file must be the sign-off run's own, and that run's
+  report must name the checksum of this GDS.
+- Each constraints file must equal the project constraints resolved for
+  its mode with its own figures, source nothing and, for a model, have no
+  ``set_driving_cell``. In plain OpenSTA, with the netlist and the
+  corner's libraries, it must read with no error or warning, constrain
+  every port (the resets by their bounds), leave ``check_setup`` nothing
+  to report beyond the reset pins' own endpoints, and its figures must be
+  within 0.5 ps of the mean arrival that OpenSTA finds with the corner's
+  parasitics, over the same registers.
+
+``make views-damage`` shows that the check catches faults. It links the
+views into ``build/lytham_tpk/views_damage/``, damages one file in each
+copy (constraints, timing models, abstract and netlist) and runs the part
+of the check that reads it. It fails unless the check fails every copy.
+
+The whole target takes about 8 minutes with two threads, most of it in
+the OpenSTA sessions that measure the arrival again.
 
 Constraints
 -----------
