@@ -110,37 +110,53 @@ orfs-final: orfs-route
 .PHONY: synth-units orfs-inputs orfs-floorplan orfs-place orfs-cts orfs-route orfs-final
 
 # hand-off views from the routed database, which is never rebuilt here
-# The timing models are written from a copy of the constraints without
-# set_driving_cell, which can count the clock port's driver into every arc.
+# The parasitics are those of a sign-off run on the same layout (VIEWS_SPEF,
+# its parasitics folder). Each corner's constraints and timing model are
+# written in sessions of their own, with only that corner's Liberty loaded.
 VIEWS_DIR := $(TPK_OUT)/views
+VIEWS_SPEF ?= $(BUILD)/signoff/lytham_tpk/parasitics
 VIEW_CORNERS := ss:slow tt:typical ff:fast
-VIEWS_ENV = TPK_VIEWS=$(VIEWS_DIR) TPK_ODB=$(RESULTS)/6_final.odb
+VIEW_MODES := func shift
+VIEWS_RUN = TPK_VIEWS=$(VIEWS_DIR) TPK_ODB=$(RESULTS)/6_final.odb TPK_SDC=$(SDC) \
+  $(LAYPNR) -exit -no_init -threads $(FLOW_THREADS) $(PROJECT)/tools/views.tcl
+VIEWS_CHECK_ENV = TPK_VIEWS=$(VIEWS_DIR) TPK_SDC=$(SDC) TPK_TECH_DIR=$(TECH_DIR) TPK_TECH_LEF=$(firstword $(TECH_LEFS)) \
+  TPK_RTL_TOP=$(PROJECT)/rtl/lytham_tpk.sv TPK_FINAL_GDS=$(TPK_OUT)/final/lytham_tpk.gds \
+  TPK_GDS_LAYERS=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt TPK_SPEF_DIR=$(VIEWS_SPEF) \
+  TPK_VIEW_CORNERS="$(VIEW_CORNERS)" TPK_VIEW_MODES="$(VIEW_MODES)" TPK_CHECK_JOBS=$(FLOW_THREADS)
 
 orfs-views:
 	@test -f $(RESULTS)/6_final.odb || \
 	  { echo "views: no routed database $(RESULTS)/6_final.odb, run make final first" >&2; exit 1; }
+	@test -f $(TPK_OUT)/final/lytham_tpk.gds || \
+	  { echo "views: no final GDS $(TPK_OUT)/final/lytham_tpk.gds, run make final first" >&2; exit 1; }
+	@for pair in $(VIEW_CORNERS); do \
+	  spef=$(VIEWS_SPEF)/$$(echo $${pair%%:*} | tr a-z A-Z).spef; \
+	  test -f $$spef || { echo "views: no parasitics $$spef; run make signoff, or set VIEWS_SPEF to a sign-off run's parasitics folder" >&2; exit 1; }; \
+	done
 	rm -rf $(VIEWS_DIR)/*
 	mkdir -p $(VIEWS_DIR)/work
 	date +%s > $(VIEWS_DIR)/work/started
-	sed '/^[[:space:]]*set_driving_cell[[:space:]]/d' $(SDC) > $(VIEWS_DIR)/lytham_tpk_views.sdc
-	! grep -n set_driving_cell $(VIEWS_DIR)/lytham_tpk_views.sdc
-	cp $(RESULTS)/6_final.gds $(VIEWS_DIR)/lytham_tpk.gds
-	$(VIEWS_ENV) TPK_VIEWS_STEP=layout TPK_RCX_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules \
-	  $(LAYPNR) -exit -no_init -threads $(FLOW_THREADS) $(PROJECT)/tools/views.tcl \
-	  > $(VIEWS_DIR)/work/layout.log 2>&1 || (tail -20 $(VIEWS_DIR)/work/layout.log; exit 1)
+	cp $(TPK_OUT)/final/lytham_tpk.gds $(VIEWS_DIR)/lytham_tpk.gds
+	TPK_VIEWS_STEP=layout $(VIEWS_RUN) > $(VIEWS_DIR)/work/layout.log 2>&1 \
+	  || { tail -20 $(VIEWS_DIR)/work/layout.log; exit 1; }
+# func writes the constraints that model reads
 	for pair in $(VIEW_CORNERS); do \
 	  corner=$${pair%%:*}; \
-	  $(VIEWS_ENV) TPK_VIEWS_STEP=$$corner TPK_LIB_LIST=$(TECH_DIR)/$${pair##*:}.libs \
-	    TPK_VIEWS_SDC=$(VIEWS_DIR)/lytham_tpk_views.sdc SIGNOFF_MODE=func \
-	    $(LAYPNR) -exit -no_init -threads $(FLOW_THREADS) $(PROJECT)/tools/views.tcl \
-	    > $(VIEWS_DIR)/work/$$corner.log 2>&1 || { tail -20 $(VIEWS_DIR)/work/$$corner.log; exit 1; }; \
+	  cp $(VIEWS_SPEF)/$$(echo $$corner | tr a-z A-Z).spef $(VIEWS_DIR)/lytham_tpk_$$corner.spef || exit 1; \
+	  for step in $(VIEW_MODES) model; do \
+	    TPK_VIEWS_STEP=$$step TPK_VIEWS_CORNER=$$corner TPK_LIB_LIST=$(TECH_DIR)/$${pair##*:}.libs $(VIEWS_RUN) \
+	      > $(VIEWS_DIR)/work/$${step}_$$corner.log 2>&1 || { tail -20 $(VIEWS_DIR)/work/$${step}_$$corner.log; exit 1; }; \
+	  done; \
 	done
-	TPK_VIEWS=$(VIEWS_DIR) TPK_TECH_LEF=$(firstword $(TECH_LEFS)) TPK_VIEW_CORNERS="$(foreach pair,$(VIEW_CORNERS),$(firstword $(subst :, ,$(pair))))" \
-	  TPK_NOTCH="$(shell sed -n 's/^export TPK_NOTCH_X = //p' $(OUTLINE)) $(shell sed -n 's/^export TPK_NOTCH_Y = //p' $(OUTLINE))" \
-	  openroad -no_init -exit -threads 1 $(PROJECT)/scripts/check_views.tcl > $(VIEWS_DIR)/work/check.log 2>&1; \
-	  status=$$?; grep -E '^(ok|FAIL|arc|block|views)' $(VIEWS_DIR)/work/check.log; \
+	$(VIEWS_CHECK_ENV) openroad -no_init -exit -threads 1 $(PROJECT)/scripts/check_views.tcl \
+	  > $(VIEWS_DIR)/work/check.log 2>&1; status=$$?; \
+	  grep -E '^(ok|FAIL|note|block|views)' $(VIEWS_DIR)/work/check.log; \
 	  grep -qx 'views: all checks passed' $(VIEWS_DIR)/work/check.log && [ $$status -eq 0 ] \
 	  || { tail -5 $(VIEWS_DIR)/work/check.log; exit 1; }
-	@ls -l $(VIEWS_DIR); echo "views: written in $$(( $$(date +%s) - $$(cat $(VIEWS_DIR)/work/started) )) s"
+	@ls -l $(VIEWS_DIR); echo "views: written and checked in $$(( $$(date +%s) - $$(cat $(VIEWS_DIR)/work/started) )) s"
 
-.PHONY: orfs-views
+# a damaged copy of each kind of view, which the check must fail
+views-damage: tech
+	$(VIEWS_CHECK_ENV) bash $(PROJECT)/scripts/damage_views.sh $(TPK_OUT)/views_damage
+
+.PHONY: orfs-views views-damage
