@@ -118,7 +118,7 @@ VIEWS_SPEF ?= $(BUILD)/signoff/lytham_tpk/parasitics
 VIEW_CORNERS := ss:slow tt:typical ff:fast
 VIEW_MODES := func shift
 VIEWS_RUN = TPK_VIEWS=$(VIEWS_DIR) TPK_ODB=$(RESULTS)/6_final.odb TPK_SDC=$(SDC) \
-  $(LAYPNR) -exit -no_init -threads $(FLOW_THREADS) $(PROJECT)/tools/views.tcl
+  $(LAYPNR) -exit -no_init -threads $(FLOW_THREADS) $(PROJECT)/scripts/views.tcl
 VIEWS_CHECK_ENV = TPK_VIEWS=$(VIEWS_DIR) TPK_SDC=$(SDC) TPK_TECH_DIR=$(TECH_DIR) TPK_TECH_LEF=$(firstword $(TECH_LEFS)) \
   TPK_RTL_TOP=$(PROJECT)/rtl/lytham_tpk.sv TPK_FINAL_GDS=$(TPK_OUT)/final/lytham_tpk.gds \
   TPK_GDS_LAYERS=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt TPK_SPEF_DIR=$(VIEWS_SPEF) \
