@@ -48,11 +48,14 @@ named here is a testbench run (``+test=NAME``) or a flow run recorded in
        inputs at FF, some 4,000 to 8,000 hold cells.
      - High, hold and area
      - Clock the macros about 50 ps early.
-     - Routed hold at FF in both modes, with the hold-cell count
-       (``runs/05_clock_tree_and_route.rst``, ``runs/06_full_pass.rst``).
-       Hold is met, but 14 macros come out up to 59 ps ahead at SS and six
-       up to 22 ps behind, and the hold cells number 11,671, over the
-       5,000 planned; both stay open.
+     - Routed hold at FF in both modes, with the hold cells counted by
+       class (``make closure-report``, ``runs/07_closure.rst``). The lead
+       is aimed for at FF, where hold is judged, and chosen again on
+       global-route parasitics: every macro leads its drivers by 15 to
+       72 ps at FF, and 715 hold cells pad macro inputs (5,721 before).
+       The block has 7,371 hold cells, over the 5,000 planned, mostly at
+       the stream registers behind the input ports, whose minimum input
+       delay is 0.
    * - 5
      - A commit in mid-traffic hangs both streams: each stops at its own
        next leaf boundary, and the vertex stream's last leaf never gets
@@ -84,11 +87,12 @@ named here is a testbench run (``+test=NAME``) or a flow run recorded in
      - The macro rows did not fit the arms, and the outline was sized to
        exactly 62% of the synthesized area with no room for growth.
      - High, outline
-     - Back-to-back macro pairs; the outline sized from the expected
-       routed area.
-     - Floorplan check at placement; utilization at placement (56.5%)
-       and routing (59.6% of the L less macros and halos, layout report
-       in ``runs/06_full_pass.rst``).
+     - Back-to-back macro pairs; the outline set at RTL freeze from the
+       frozen netlist's routed cells, for 62% of the L less macros and
+       halos.
+     - Floorplan check at placement, which holds the die to
+       ``flow/outline.mk``; utilization at routing of 61.4% of the L less
+       macros and halos (layout report, ``runs/07_closure.rst``).
    * - 9
      - The vertex store met the writer's macros at the notch line, leaving
        the south arm joined to the rest only through a pin channel.

@@ -79,8 +79,8 @@ arrival and ``-min`` delays from its early one. The views hold the mean
 early and late arrival over all registers (macros and clock gates left
 out) as figures instead, measured at the file's corner with that corner's
 parasitics. Input delays add them and output delays subtract them. In mode
-func at SS, for example, ``core_clk_late`` is 456.390 ps, so the ``-max``
-delay of ``vtx_valid`` is 410 + 456.390 = 866.390 ps. On the current
+func at SS, for example, ``core_clk_late`` is 426.971 ps, so the ``-max``
+delay of ``vtx_valid`` is 410 + 426.971 = 836.971 ps. On the current
 layout both modes give the same figures.
 
 .. list-table::
@@ -90,21 +90,22 @@ layout both modes give the same figures.
      - ``core_clk`` early, late
      - ``ring_clk`` early, late
    * - SS
-     - 388.828 ps, 456.390 ps
-     - 304.491 ps, 346.556 ps
+     - 362.513 ps, 426.971 ps
+     - 284.037 ps, 323.809 ps
    * - TT
-     - 278.485 ps, 325.652 ps
-     - 214.908 ps, 244.777 ps
+     - 260.996 ps, 305.930 ps
+     - 200.743 ps, 229.092 ps
    * - FF
-     - 216.504 ps, 252.142 ps
-     - 163.894 ps, 186.655 ps
+     - 203.094 ps, 236.925 ps
+     - 152.763 ps, 174.210 ps
 
-At every corner the mean lies within 2 ps of the reference register's
-arrival that sign-off took (1.6 ps at most, for ``core_clk`` at SS), so
-port paths time within 2 ps of sign-off. At SS in mode func, the setup
-slack of ``blk_ready`` is 11.8 ps against sign-off's 10.3 ps, and the hold
-slack of ``scan_in[1]`` 20.2 ps against 18.6 ps. Inputs come out about
-1.5 ps better and outputs about 1.5 ps worse than at sign-off.
+On an earlier layout, where the two were compared, the mean lay within
+2 ps of the reference register's arrival that sign-off took at every
+corner (1.6 ps at most, for ``core_clk`` at SS), so port paths timed
+within 2 ps of sign-off: at SS in mode func the setup slack of
+``blk_ready`` was 11.8 ps against sign-off's 10.3 ps, and the hold slack
+of ``scan_in[1]`` 20.2 ps against 18.6 ps. Inputs come out slightly better
+and outputs slightly worse than at sign-off.
 
 In mode shift, the platform's Liberty stops the clock at every clock gate,
 because the gate's ``CLK`` to ``GCLK`` arc has a ``when`` condition and
@@ -136,8 +137,8 @@ view has supplies.
   clock and every other input setup and hold arcs (none for ``scan_en``,
   which is held, and no hold for the two resets), and the fast model's
   clock-to-output must be below the slow one's. On the current layout,
-  ``core_clk`` to ``blk_valid`` reads 664.53 ps at SS, 470.38 ps at TT and
-  361.76 ps at FF, at the first point of each table.
+  ``core_clk`` to ``blk_valid`` reads 587.17 ps at SS, 416.93 ps at TT and
+  320.23 ps at FF, at the first point of each table.
 - Both netlists must hold the layout's cells, the first none of the fill,
   tap and decap cells.
 - The GDS must be the final GDS, with one top cell of the die's size and
@@ -164,99 +165,201 @@ the OpenSTA sessions that measure the arrival again.
 Constraints
 -----------
 
-One file, ``constraints/lytham_tpk.sdc``, holds the constraints of every
-mode. ``SIGNOFF_MODE`` chooses the mode, either as a Tcl variable or in
-the environment, and the file stops with an error for any other value.
+The project's own constraints, ``constraints/lytham_tpk.sdc``, hold every
+mode in one file. ``SIGNOFF_MODE`` chooses the mode, either as a Tcl
+variable or in the environment, and the file stops with an error for any
+other value. They take the mean clock arrival from the sign-off command's
+helper, so the cluster should read the views' constraints, which carry
+that arrival as figures and source nothing.
 
 .. list-table::
    :header-rows: 1
 
-   * - ``SIGNOFF_MODE``
+   * - Mode
      - ``core_clk`` period
+     - ``ring_clk`` period
      - ``scan_en``
    * - ``func`` (the default)
      - 909 ps
+     - 10 ns
      - held at 0
    * - ``shift``
      - 10 ns
+     - 10 ns
      - held at 1
 
-``ring_clk`` runs at 10 ns in both modes. The layout flow reads the same
-file with ``TPK_SDC_MODE=layout``, which leaves ``scan_en`` free so that
-shift paths get hold repair too. Port budgets count from the mean clock
-arrival at the block's registers, which the file takes from the sign-off
-command's helper, so that helper must be installed wherever the file is
-read.
+The layout flow reads the same file with ``TPK_SDC_MODE=layout``, which
+leaves ``scan_en`` free so that shift paths get hold repair too.
+
+Port budgets are 410 ps of the core period at the inputs and 455 ps at
+the outputs, counted from the mean arrival (4 ns and 4.5 ns of the ring
+period on the ring's ports). Every input and output holds a minimum delay
+of 0 from that arrival, so the cluster must deliver its inputs no earlier
+than its own flops launch them at the block's mean arrival, and must keep
+the block's outputs at least until that edge. The timing models give the
+clock-to-output and setup of every port at each corner; for example
+``core_clk`` to ``blk_valid`` is 587 ps at SS, 417 ps at TT and 320 ps at FF
+at the first point of its table.
 
 Placement
 ---------
 
-The outline is an L. Its notch, the north-east corner of 40% of the width
-by 45% of the height, is left to the neighbouring ray-box test unit: the
-block has placement and routing blockages on every layer there and no
-pins. The block uses M1 to M7 for signals; M8 and M9 carry only its supply
-mesh, which the cluster's grid joins from above.
+The outline is an L in a box of 290.304 x 289.44 um. Its notch, above
+x = 174.528 um and y = 159.84 um (40% of the width by 45% of the height),
+is left to the neighbouring ray-box test unit: the block has placement and
+routing blockages on every layer there, no pins and no supply straps. The
+block uses M1 to M7 for signals; M8 and M9 carry only its supply mesh.
+
+Pins lie at least four tracks apart, on the edges and layers below. The
+west edge runs from y = 0 up, the north and south edges from x = 0 east.
 
 .. list-table::
    :header-rows: 1
 
-   * - Interface
+   * - Ports
      - Edge
      - Layers
-   * - Vertex and triangle streams, scan
+     - Span (um)
+   * - ``vtx_data``, ``vtx_box``, ``vtx_valid``, ``vtx_ready``
      - west
      - M4, M6
+     - y 4.0 to 138.7
    * - ``core_clk``, ``core_rst_n``
-     - west, middle
+     - west
+     - M4 (clock), M6 (reset)
+     - y 142.0 and 141.8
+   * - ``tri_data``, ``tri_valid``, ``tri_ready``
+     - west
      - M4, M6
-   * - Block output
+     - y 150.7 to 195.8
+   * - ``scan_in``, ``scan_out``, ``scan_en``
+     - west
+     - M4, M6
+     - y 231.6 to 283.7
+   * - ``ring_clk``, ``ring_rst_n``, ``ring_in*``, ``ring_out*``
+     - north, over the west arm
+     - M5, M7
+     - x 5.1 to 7.5
+   * - ``blk_data``, ``blk_valid``, ``blk_last``, ``blk_ready``
      - south, under the south arm
      - M5, M7
-   * - Configuration ring
-     - north, west arm
-     - M5, M7
+     - x 178.6 to 286.2
 
 Clocks and resets
 -----------------
 
-``core_clk`` must be delivered at the middle of the west edge. Port
-budgets count from the mean clock arrival at the block's port registers,
-so the cluster balances its own flops against that arrival, which the
-timing models carry. ``ring_clk`` is asynchronous to ``core_clk``; the only
-paths between them are the block's own synchronized crossings.
+``core_clk`` enters at the middle of the west edge and ``ring_clk`` at the
+north-west corner. Inside, each clock has its own tree; the port budgets
+count from the mean arrival at the block's registers, which the views'
+constraints and the timing models carry for each corner (in the Views
+section above). The cluster balances its flops against that arrival.
+``ring_clk`` is asynchronous to ``core_clk``, and the only paths between
+them are the block's own synchronized crossings.
 
 Both resets are asynchronous at the pins and synchronized inside, so the
 cluster may drive them from any clock. Both clocks must run while a reset
-is held. Hold ``core_rst_n`` for at least 16 ``core_clk`` cycles and
-``ring_rst_n`` for at least 8 ``ring_clk`` cycles. After a core reset the
-block raises its readies only once the ring is out of reset and the
-configuration has been copied.
+is held.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum length
+   * - ``core_rst_n`` alone, or with ``ring_rst_n`` from a running state
+     - 16 ``core_clk`` cycles
+   * - ``ring_rst_n``
+     - 8 ``ring_clk`` cycles
+   * - ``core_rst_n`` at power-up (both asserted from the start)
+     - until 6 ``ring_clk`` cycles after ``ring_rst_n`` falls (66
+       ``core_clk`` cycles)
+
+At power-up no flip-flop holds a known value, and the core's reset must
+last until the ring's reset has come through the ring's synchronizer and
+the core's copy of it. After a core reset the block raises ``vtx_ready``
+and ``tri_ready`` once the ring is out of reset and the configuration has
+been copied, within 80 ``core_clk`` cycles of the later of the two pins'
+release. A core reset alone comes back with the last committed
+configuration; a ring reset alone clears the ring's bytes and leaves the
+configuration in use.
 
 Configuration ring
 ------------------
 
 The 16 copies form one chain: ``ring_out``, ``ring_out_shift`` and
 ``ring_out_commit`` of one copy drive ``ring_in``, ``ring_in_shift`` and
-``ring_in_commit`` of the next. Each copy adds one register of latency.
-To configure the chain, shift 16 x 6 bytes, the farthest copy's first,
-and then send one commit pulse; commits must be at least two ring cycles
-apart. A copy applies a commit at its next leaf boundary after draining,
-which stalls its input streams for the time the pipeline takes to empty.
+``ring_in_commit`` of the next, and each copy adds one register of
+latency. To configure the chain, shift 16 x 6 bytes, the farthest copy's
+first, and then send one commit pulse; commits must be at least two ring
+cycles apart. A copy applies a commit at its next leaf boundary after its
+pipeline drains, holding ``vtx_ready`` and ``tri_ready`` low meanwhile,
+so its streams stall for the time the pipeline takes to empty.
 
 Scan
 ----
 
-Scan shift runs at 100 MHz on both clocks with ``scan_en`` high. There are
-16 chains, ``scan_in[i]`` to ``scan_out[i]``; the ``ring_clk`` flops have a
-chain of their own. Chains are built from SDFH flops, whose inverted
-output makes each chain invert at every stage, so patterns must be
-computed on the stitched netlist.
+Scan shift runs at 100 MHz on both clocks with ``scan_en`` high (mode
+``shift``). There are 16 chains, ``scan_in[i]`` to ``scan_out[i]``: chains
+0 to 14 hold 2,238 or 2,239 ``core_clk`` flops each, and chain 15 the 110
+``ring_clk`` flops. Chains are built from SDFH flops, whose inverted output
+makes each chain invert at every stage, so patterns must be computed on the
+stitched netlist (``lytham_tpk.v``). Every chain is shifted through in
+simulation on the final netlist (``make scan-shift``).
 
 Power
 -----
 
-The block's grid is fed on M9 from above. Static drop is held to 3% of the
-supply within the block, which leaves the cluster's own grid its share of
-the chip budget. Macro power for the drop analysis is taken as 3 mW per
-256x64 macro and 5 mW per 256x128 macro, from the fakeram views, which
-are typical-only; figures that rest on them are estimates.
+The supply pins are ``VDD`` and ``VSS``. The block's rails on M1 and M2
+and its straps on M5 and M6 meet a mesh of 56 straps on M8 and M9, whose
+shapes are part of the pins in the abstract; the cluster's grid must join
+every M9 strap from above (M8 and M9 carry no signal of ours). Static
+drop is limited to 3% of the supply within the block, which leaves the
+cluster's own grid its share of the chip's budget; sign-off measured
+1.67% on ``VDD`` (11.7 mV) and 1.59% on ``VSS`` with the grid fed over the
+M9 straps. The block draws 217.7 mW at TT
+on the sustained workload.
+
+Cell library
+------------
+
+The block uses the RVT and LVT libraries of the ASAP7 platform and the two
+fakeram macros, and no SLVT cell. ``scripts/tech_setup.py`` derives the
+set from the installed platform: it lists the platform's Liberty, LEF and
+GDS files of the two flavours for each corner, and builds the don't-use
+list from the platform's own (which bars the weakest drive strengths, the
+scan flops and the clock gates from synthesis; the scan swap and the clock
+gate wrappers place those two directly), all of SLVT, and every
+flip-flop or latch without a scan twin. It removes cells only and never
+changes a view. Of the 404 RVT and LVT cells, 180 are barred and 224 are
+left; ``build/tech/dont_use_cells.txt`` names each barred cell with its
+reason.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Barred
+     - Reason
+     - Cells
+   * - ``*x1p*``, ``*xp*``, ``SDF*``, ``ICG*``
+     - the platform's don't-use list
+     - 162
+   * - ``DFFASRHQNx1``, ``DFFHQx4``, ``DFFLQx4``
+     - flip-flop without a scan twin
+     - 6
+   * - ``DHLx*``, ``DLLx*``
+     - latch, no scan twin
+     - 12
+   * - ``*_ASAP7_75t_SL``
+     - SLVT is not allowed in this block
+     - the whole library
+
+The routed layout holds 0 SLVT cells; the layout report counts the cells
+of each flavour (``runs/vt_report.rst``).
+
+Estimates
+---------
+
+The fakeram macros have typical-only timing views and a stated power, so
+paths through them are timed with the typical view and 10% derates at
+every corner, and the power and the drop rest on 3 mW per 256x64 macro and
+5 mW per 256x128 macro. The drop is fed over the M9 straps, not from real
+bump positions, and the cluster's own drop comes on top.

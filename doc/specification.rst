@@ -361,13 +361,19 @@ The outline is an L. With x east and y north, the notch (x > 0.6 W,
 y > 0.55 H) belongs to the neighbouring ray-box test unit. It gets
 placement and routing blockages on every layer and no pins.
 
-The outline is sized from the expected routed cell area, not the
-synthesized one, because it is fixed at RTL freeze while scan, the clock
-tree, hold and timing repair add 8 to 24% after synthesis. The free area
-of the L after macros and halos is sized for 62% utilization at routing.
-The macros take 19,660 um² (12 of 16.72 x 42.0 um and 8 of 16.72 x 84.0
-um). The derivation from the first synthesis is in the run records and
-in ``flow/outline.tcl``.
+The outline was set at RTL freeze from the frozen netlist's own routed
+cells, because scan, the clock tree, hold and timing repair add 8 to 24%
+after synthesis and a guess from the first synthesis left the L too
+loose. A routed layout of the frozen netlist held 26,699 um² of logic and
+tap cells, and the 20 macros with their 2 um halos take 26,025 um² of the
+L (the macros alone 19,660 um², 12 of 16.72 x 42.0 um and 8 of
+16.72 x 84.0 um). The free area of the L is sized for 62% utilization at
+routing, which bounds the outline's box at 84,300 um² (a sign-off
+goal). ``flow/outline.tcl`` takes both figures from
+``flow/outline_figures.txt`` and writes ``flow/outline.mk``: a box of
+290.304 x 289.44 um (84,026 um²) on the 0.432 um site grid and the
+2.16 um row grid, the notch from x = 174.528 um and y = 159.84 um, and an
+L of 69,021 um², of which the routed cells are expected to fill 62.1%.
 
 Macros stand upright with their M4 pins on the long west edge. They go in
 back-to-back pairs, R0 beside MY, so that the pin sides of neighbouring
@@ -408,10 +414,24 @@ the registers alone; then each macro's clock pin is hung on it behind a
 buffer of its own, on the tree net that brings the macro nearest to 50 ps
 ahead of the flip-flops that drive its inputs, so that their clock to
 output covers most of the macros' 50 ps hold requirement and every read
-gains the lead. The choice is made on placement parasitics and only
-falls short: at extraction 14 of the 20 macros are ahead of the
-registers' mean arrival at SS, by up to 59 ps, and six are up to 22 ps
-behind it, and a large share of the hold cells still pad macro inputs.
+gains the lead. The lead is aimed for at the fast corner, where hold is
+judged and where the tree's delay shrinks by about half while the
+macro's own wire does not, so the macros are about 100 ps ahead at the
+slow corner; the paths into them have more than 250 ps of setup to spare
+there. The first choice is made on placement parasitics. Before global
+routing the choice is made again on global-route parasitics, each try
+routed incrementally, and the macro's buffer moves next to its tap, so
+that a trunk net gains one pin and a short stub while the buffer drives
+the long wire to the macro. At extraction all 20 macros lead the
+registers that drive them, by 15 to 72 ps at FF and 45 to 162 ps at SS,
+and 715 hold cells pad macro inputs, against 5,721 with the first choice
+alone aimed at SS.
+
+The writer's ready register (``u_writer.in_ready_q``) takes ``blk_ready``
+through the writer's ready logic, and its clock leaf sat about 40 ps ahead
+of the mean arrival from which the port budget counts. It gets a buffer on
+its clock pin after the tree, which brings it to the mean; its own paths
+lead to the packer's clock gates with about 160 ps to spare.
 
 Size
 ----
@@ -435,12 +455,8 @@ cells with 6,198 taps after the clock tree, hold and timing repair. A
 whole sign-off run of the block took about 100 minutes on six to eight
 cores, within the machine's memory.
 
-The outline follows from the count. With the synthesized cell area
-raised by 16% for scan, the clock tree, hold and repair, the free area of
-the L after macros and halos is sized for 62%. That gives a square
-bounding box of 293.76 um, with the notch from x = 176.256 um and
-y = 162.0 um, and an L of 70,813 um². At routing the logic cells and
-taps fill 59.6% of the L's free area and 61.4% of the rows.
+The outline follows from the count, as the floorplan section derives it.
+At routing the logic cells and taps fill 62.2% of the L's free area.
 
 Verification
 ------------

@@ -83,8 +83,20 @@ router's count of overflowed edges before its repair.
      - 0
      - 143,578
      - 26,519
+   * - ``07_closure``, release run (``make signoff`` on 050819c)
+     - b134541
+     - final (GDS) with the ECO stage, sign-off
+     - +5.5
+     - 0
+     - +6.2
+     - 22 edges
+     - 0
+     - 143,578
+     - 26,240
 
 Records: ``01_first_synthesis.rst`` (cell count per unit and the lane
 count), ``02_first_placement.rst``, ``03_placed_timing.rst``, ``04_placement_repair.rst``,
-``05_clock_tree_and_route.rst``, ``06_full_pass.rst``. The sign-off
-command's recorded figures are in ``signoff.csv``.
+``05_clock_tree_and_route.rst``, ``06_full_pass.rst``,
+``07_closure.rst`` (the outline at RTL freeze, the closure by class and
+the release run), ``vt_report.rst``. The sign-off command's recorded
+figures, from the release run, are in ``signoff.csv``.

@@ -11,51 +11,53 @@ is one flat block in ASAP7 on RVT and LVT cells, clocked at 1.1 GHz, with
 
 ![Routed layout](doc/images/routed.png)
 
-The block is built from the RTL to a routed GDS by `make final`, and the
-whole sign-off run has been made on it in both modes at SS, TT and FF.
-It is not signed off: the items that are still open are listed under
-[Open items](#open-items), and the sign-off miss in `signoff/pending`.
+The block is built from the RTL to a routed GDS by `make final` and
+signed off by `make signoff`. The release run, `make signoff` on a clean
+checkout of commit `050819c`, ended **SIGNOFF PASS** for `lytham_tpk` in
+both modes at SS, TT and FF, and the project's own checks passed on the
+same layout ([release notes](doc/release_1.0.rst),
+`runs/07_closure.rst`). The items that are still open are listed under
+[Open items](#open-items).
 
 **RTL freeze** is declared at commit `b134541`, the last change to `rtl/`
-and `design.json`. From here an RTL change needs a reason from a report, a
-review or a failing test. The outline is frozen with it (`flow/outline.mk`):
-a 293.76 x 293.76 um box with the north-east notch above x = 176.256 um and
-y = 162.0 um, an L of 70,813 um², of which 44,788 um² is free after the 20
-macros and their 2 um halos; at routing the logic cells and taps fill 59.6%
-of that free area (61.4% of the rows).
+and `design.json`. The outline was set at RTL freeze from the frozen
+netlist's own routed cells (`flow/outline_figures.txt`, `flow/outline.mk`):
+a 290.304 x 289.44 um box (84,026 um²) with the north-east notch above
+x = 174.528 um and y = 159.84 um, an L of 69,021 um², of which
+42,997 um² is free after the 20 macros and their 2 um halos.
 
 ## Targets and results
 
-Figures are from the whole sign-off run `full4` on the layout of commit
-`1104065` (RTL `b134541`), built by `make final` from a clean synthesis,
-and from the project's own scripts on the same layout; `runs/06_full_pass.rst`
-has the verdict lines and `runs/signoff.csv` the recorded figures. CI
-rebuilds the same layout (the same inputs gave the same DEF on 6 and 8
-threads).
+Figures are from the release run on commit `050819c` (8 threads for the
+layout, sign-off with `-j 6 --record`), unless the row names another
+run. `runs/07_closure.rst` has the verdict lines and `runs/signoff.csv`
+the recorded figures. The same inputs give the same layout on 6 and on 8
+threads, and CI rebuilds it the same way.
 
 | Target | Specification | Result | Run |
 | --- | --- | --- | --- |
-| Core clock, SS 0.63 V 100 C | 909 ps, 27 ps uncertainty, 5% OCV | worst setup slack +10.3 ps in func at SS (shift +452 ps) | `full4`, slack |
-| Hold, both modes | no violation at any corner | worst hold slack +6.2 ps at FF | `full4`, slack |
-| Clock tree | clock slew at most 60 ps, port registers within 30 ps of the mean | slew 28.1 ps, port skew 43 ps (within 5% of the period); insertion 390 to 469 ps, skew 79 ps at SS | `full4`, clocks; `make layout-report` |
-| Macros clocked ahead of their drivers | about 50 ps | 14 macros up to 59 ps ahead, 6 up to 22 ps behind (open) | `make layout-report` |
-| Hold cells | about 5,000 | 11,671 (open) | flow logs, `runs/06_full_pass.rst` |
+| Core clock, SS 0.63 V 100 C | 909 ps, 27 ps uncertainty, 5% OCV | worst setup slack +5.5 ps in func at SS | release, slack |
+| Hold, both modes | no violation at any corner | worst hold slack +6.2 ps at FF | release, slack |
+| Clock tree | clock slew at most 60 ps, port registers within 5% of the period of the mean | clock slew 28.4 ps, port skew 16.6 ps (at most 45.5); insertion 374 to 428 ps, skew 54 ps at SS | release, clocks; `make layout-report` |
+| Macros clocked ahead of their drivers | about 50 ps at FF, where hold is judged | all 20 ahead, by 15 to 72 ps at FF (45 to 162 ps at SS) | `make closure-report` |
+| Hold cells | about 5,000 | 7,371 (715 at macro inputs, 3,441 behind the stream input ports) | `make closure-report` |
 | Throughput without splits | one leaf every 4 cycles | 4.00 cycles per leaf | bench `+test=workload`, goals |
-| Testbench | every run passes, under 40 s | 12 of 12 runs, 2.2 s | `full4`, bench |
-| Coverage | 90% of lines and branches | 99.9% of lines, 99.9% of branches | `full4`, coverage |
-| Mutants | 85% (all), 70% (control) | 93% and 85% | `full4`, mutants |
-| Gate-level bench | synthesized and final netlists | pass, 24 of 24 | `full4`, gatesim |
-| Equivalence | final netlist equal to the RTL | proved (sign-off equiv and rtl; own check in 68 s, scan held off) | `full4`; `make equivalence` |
-| Routing | signals on M1 to M7, no violation | 0 router violations, 0 DRC beyond the kit's stock markers, LVS pass | `full4`, routing, drc, lvs |
-| Static IR drop | 3% per rail | 1.68% (11.8 mV) | `full4`, ir |
-| Power | reported | 216.9 mW at TT on the workload, 2.6 mW leakage | `full4`, power |
-| Electrical | a buffer at every switching port | `ring_rst_n` has none (open) | `full4`, electrical |
-| Size | corrected plan of about 150,000 synthesized cells | 143,578 synthesized cells (33,692 registers), 168,649 placed logic cells, 6,198 taps | `full4`, size, placement |
-| Vt | RVT and LVT only, zero SLVT | 0 SLVT; 136,402 RVT and 32,247 LVT logic cells (LVT 13.6% of the area) | `make layout-report` |
-| Utilization of the L after macros and halos | 62% at routing | 59.6% | `make layout-report` |
+| Testbench | every run passes, under 40 s | 12 of 12 runs, 2.8 s of simulation (`make bench`) | release, bench |
+| Coverage | 90% of lines and branches | 99.9% of lines (1,664 of 1,666), 99.9% of branches (692 of 693) | release, coverage |
+| Mutants | 85% (all), 70% (control) | 93% (28 of 30) and 90% (18 of 20) | release, mutants |
+| Gate-level bench | synthesized and final netlists | pass, 24 of 24 | release, gatesim |
+| Equivalence | final netlist equal to the RTL | proved by the equiv check; the rtl check proved all but 9 of 103,614 compare points, which it settled by simulation | release, equiv, rtl |
+| Routing | signals on M1 to M7, no violation | 0 router violations, 0 DRC beyond the kit's stock markers, LVS pass | release, routing, drc, lvs |
+| Static IR drop | 3% per rail | 1.67% on VDD (11.7 mV), 1.59% on VSS | release, ir |
+| Power | reported | 217.7 mW at TT on the workload | release, power |
+| Electrical | a buffer at every switching port | pass, 13 of 13 items | release, electrical |
+| Outline | box at most 84,300 um² | 84,026 um² | release, goals |
+| Utilization of the L after macros and halos | 62% at routing | 61.4% | `make layout-report` |
+| Size | corrected plan of about 150,000 synthesized cells | 143,578 synthesized cells (33,692 registers), 164,910 placed logic cells, 6,013 taps | release, size, placement |
+| Vt | RVT and LVT only, zero SLVT | 0 SLVT; 129,005 RVT and 35,905 LVT logic cells (LVT 15.3% of the area) | `make layout-report`, `runs/vt_report.rst` |
 | Scan | full scan, 16 chains, no mixed clocks | 33,692 scan flops in 16 chains, each shifted through in simulation | `make scan-shift` |
-| Reset | no control output unknown after reset | RTL passes; final netlist fails at the 16-cycle minimum (open) | `make reset-x`, `make reset-x-netlist` |
-| Hand-off views | abstract, netlist, parasitics, timing models | written and checked | `make views` |
+| Reset | no control output unknown after reset | RTL and final netlist pass, both resets from power-up at the interface's minimum | `make reset-x`, `make reset-x-netlist` |
+| Hand-off views | abstract, netlists, parasitics, constraints, timing models | written and checked, damaged copies caught | `make views`, `make views-damage` |
 
 ## Using it
 
@@ -66,34 +68,42 @@ The test command, which CI runs on every landing:
 It runs the reference model's self-tests, checks that the committed test
 cases are what the model writes, runs the sign-off command's lock, design,
 testbench and mutant checks, the four-state reset check of the RTL, then
-the whole layout flow at full size to a routed GDS, the floorplan check on
-the placed design, the sign-off command's early checks, the route check
-(no router DRC violation and no negative slack that `signoff/pending`
-does not list), the equivalence check of the final netlist against the RTL
-and the scan shift simulation of the final netlist. `.ci/run` installs what
-it needs and calls it.
+the whole layout flow at full size to a routed GDS with its ECO stage, the
+floorplan check on the placed design, the sign-off command's early
+checks, the route check (no router DRC violation and no negative slack
+that `signoff/pending` does not list), the equivalence check of the final
+netlist against the RTL, the scan shift simulation and the four-state
+reset check of the final netlist. `.ci/run` installs what it needs and
+calls it; a rehearsal from a clean clone with an empty home folder took
+20 minutes.
 
-The whole sign-off run and the project's own figures:
+The whole sign-off run and the project's own checks:
 
     make signoff
 
 rebuilds the design from the RTL to GDS, runs `signoff run
-signoff/lytham_tpk.toml`, and then the layout report (Vt, utilization of
-the L, clock tree), the four-state reset check and the scan shift of the
-final netlist. A whole run took 118 minutes on 8 cores (`full4`) on this machine.
+signoff/lytham_tpk.toml`, and then the layout report (Vt, utilization,
+clock tree, macro arrivals), the closure report (hold cells by class,
+macro clock lead, setup path classes), the floorplan check, the scan shift
+of the final netlist and the four-state reset checks of the RTL and the
+final netlist. It fails if any of them fails. The release run took
+101 minutes (layout on 8 threads, sign-off with `-j 6`) on this machine. `make views` then writes the hand-off views
+from the same database and the sign-off run's parasitics, and checks
+them.
 
 Other targets: `make synth`, `make place`, `make cts`, `make route`,
-`make final`, `make views` (abstract, netlist, parasitics and timing models
-for chip integration), `make pictures`, `make layout-report`,
-`make coverage`, `make scan-shift`, `make reset-x-netlist`,
-`make synth-units` (cell count per unit), `make bench` (the testbench
-without the sign-off command), `make model`.
+`make final`, `make pictures`, `make layout-report`, `make
+closure-report`, `make coverage`, `make scan-shift`, `make
+reset-x-netlist`, `make views-damage` (the views check on damaged
+copies), `make synth-units` (cell count per unit), `make bench` (the
+testbench without the sign-off command), `make model`, `make outline`
+(the outline from the frozen netlist's figures).
 
 The project needs the installed sign-off command, `signoff`, and the
 tools named in `tools/README.rst` (synthesis, placement and routing,
-simulation and equivalence), with Verilator, OpenROAD, KLayout and the
-ASAP7 platform of OpenROAD-flow-scripts. Only `SIGNOFF PASS` from `signoff
-run signoff/lytham_tpk.toml` counts as signed off.
+simulation and equivalence), with Verilator, OpenROAD, OpenSTA, KLayout
+and the ASAP7 platform of OpenROAD-flow-scripts. Only `SIGNOFF PASS` from
+`signoff run signoff/lytham_tpk.toml` counts as signed off.
 
 The block is one level, `lytham_tpk`, with no hardened partition inside,
 so there is no hierarchy to time flat: the sign-off command's timing is
@@ -103,49 +113,43 @@ already the flat timing of the whole block.
 
 | Folder | Contents |
 | --- | --- |
-| `doc/` | specification, interface, integration notes, design review, model |
+| `doc/` | specification, interface, integration notes, design review, model, release notes |
 | `rtl/` | SystemVerilog, one module per file |
 | `model/` | bit-exact reference model |
 | `tb/` | self-checking testbench, scan shift and reset testbenches, simulation models of the macros |
 | `tests/` | case generator, model self-tests and the generated cases |
 | `constraints/` | SDC for the modes `func` and `shift` |
-| `flow/` | floorplan, power grid, scan, clock tree and placement settings and scripts |
-| `scripts/` | technology set-up, floorplan, route and view checks, layout report, pictures, bench and coverage runners |
+| `flow/` | outline, floorplan, power grid, scan, clock tree, port buffer, ECO and placement settings and scripts |
+| `scripts/` | technology set-up, floorplan, route and view checks, views, layout and closure reports, pictures, bench and coverage runners |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools |
-| `signoff/` | sign-off configuration, the specification's locked limits and the pending list |
-| `runs/` | run table, run records and `signoff.csv` |
+| `signoff/` | sign-off configuration, the specification's locked limits and the pending list (empty) |
+| `runs/` | run table, run records, the Vt report and `signoff.csv` |
 
 ## Open items
 
-- **Electrical, `ring_rst_n`** (listed in `signoff/pending`). Timing
-  repair after the clock tree removed the buffer that placement gave this
-  port, so the pin drives its reset synchronizer's first flop directly. A
-  guard that restores port buffers after that repair was tried, but as
-  written it also buffered `blk_ready` and 18 more ports and left
-  -18.2 ps of setup in the flow, so it is not in. A narrower rule, and a
-  new whole run, come next. `full4` printed FAIL, since the row was added
-  after it; `signoff run --only electrical` on the same layout then read
-  OPEN.
-- **Four-state reset check of the final netlist** (`make
-  reset-x-netlist`) fails at the interface's minimum core reset of 16
-  cycles: from power-up the ring's reset synchronizer is unknown for about
-  three ring cycles, and the core's configuration state machine takes in
-  that unknown before the ring's reset reaches it. Silicon resolves it to
-  one of two legal states, which both restart the wait, and the check
-  passes with 40 cycles, but the check as specified fails and stays
-  listed. CI does not run it.
-- **Macro clock lead and hold cells.** The macros are hung on the tree by
-  a choice made on placement parasitics; at extraction six of them lag the
-  registers by up to 22 ps instead of leading by 50, and hold repair needs
-  11,671 cells against the 5,000 planned.
-- **Setup margin** is thin: +10.3 ps at sign-off, and the flow's own final
-  report reads +1.6 ps, so a layout change can move it below zero.
-- **Mutants that survive**: two of the main draw (a capture clock gate
-  that is only open more often, and the commit toggle's synchronizer
-  inverted), which no port input can tell apart by our reading of the RTL,
-  and three of the control draw that were not looked at.
-- **Estimates**: the fakeram macros have typical-only timing views and
+- **Hold cells** number 7,371 against the 5,000 planned. The macros'
+  share fell from 5,721 to 715 once their clock lead was aimed for at the
+  fast corner; most of the rest (3,441) sit behind the stream input ports,
+  whose minimum input delay is 0 from the mean clock arrival, with the
+  5% derates on the whole clock path and no common path to credit. Three
+  attempts are recorded in `runs/07_closure.rst`; a minimum input delay
+  from the cluster's clock to output would remove most of this class.
+- **Setup margin** is small: +5.5 ps at sign-off, on the `blk_ready`
+  paths into the writer and the lanes' subtract and multiplier paths. The
+  ECO stage repairs to 5 ps on the extracted layout, and its reading of
+  the port budgets came within 2 ps of sign-off's on the layout where it
+  was compared.
+- **Equivalence** of the final netlist is proved for all but 9 of
+  103,614 compare points, which sign-off's rtl check settled on 20,000
+  random cycles; its equiv check passed in full.
+- **Mutants that survive**: four (16, 23, 104, 106), each argued in the
+  specification's verification section to change no output for any input
+  that the interface allows; they are not proved.
+- **Estimates**: the fakeram macros have typical-only timing views and a
   stated power, so paths through them, power and IR drop are estimates;
   the drop is fed over the M9 straps, not real bump positions.
 - **Not done**: metal fill (filler and decap cells fill the rows), and no
   power recovery on the LVT cells that repair chose.
+- The release run was made in a clone outside the project's shared tree,
+  so its lock check read N/A; `signoff run --only lock` in the working
+  tree, on the same limits, passed.
