@@ -150,6 +150,6 @@ already the flat timing of the whole block.
   the drop is fed over the M9 straps, not real bump positions.
 - **Not done**: metal fill (filler and decap cells fill the rows), and no
   power recovery on the LVT cells that repair chose.
-- The release run was made in a clone outside the project's shared tree,
-  so its lock check read N/A; `signoff run --only lock` in the working
+- The release run was made in a clone that had no locked limits beside
+  it, so its lock check read N/A; `signoff run --only lock` in the working
   tree, on the same limits, passed.
