@@ -235,14 +235,13 @@ Release run
 ``050819c`` with an empty home folder, from 07:58 to 09:39 (101 minutes:
 synthesis and layout on 8 threads, then the sign-off command with
 ``-j 6``, then the project's own checks). The layout came out as on
-``dl6``, and its ECO stage printed the same lines. The clone lay outside
-the project's shared tree, so the lock check read N/A there;
+``dl6``, and its ECO stage printed the same lines. The clone had no locked
+limits beside it, so the lock check read N/A there;
 ``signoff run --only lock`` in the working tree passed on the same limits.
-The verdict lines, shortened (the notes are left out):
+The verdict lines, shortened (the notes and the lock line are left out):
 
 .. code-block:: text
 
-   N/A   lock         there is no ../shared/lock, so nothing was compared
    N/A   frozen       the configuration freezes nothing
    N/A   rebuilt      no [[rebuilt]] view is listed
    N/A   antenna      the kit has no antenna rules
