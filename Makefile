@@ -52,8 +52,14 @@ check-floorplan:
 	TPK_DEF=$(PLACED_DEF) TPK_LEFS="$(TECH_LEFS)" TPK_CONFIG=$(PROJECT)/flow/config.mk TPK_OUTLINE=$(OUTLINE) \
 	  openroad -no_init -exit $(PROJECT)/scripts/check_floorplan.tcl
 
+# The sign-off command reads the RTL through Yosys, whose clean-up pass
+# runs on several threads. One CI rehearsal lost every write port of the
+# strip former's two-entry slot array that way, and the mutant check's
+# run with no mutant failed. One thread gives the same netlist each time.
+SIGNOFF := YOSYS_MAX_THREADS=1 signoff
+
 early:
-	signoff run signoff/lytham_tpk.toml --early $(PLACED_DEF)
+	$(SIGNOFF) run signoff/lytham_tpk.toml --early $(PLACED_DEF)
 
 pictures:
 	mkdir -p $(TPK_OUT)/pictures
@@ -75,7 +81,7 @@ bench:
 	bash scripts/run_bench.sh
 
 bench-signoff:
-	signoff run signoff/lytham_tpk.toml --only lock,design,bench,mutants -j 8 --out $(BUILD)/signoff/function
+	$(SIGNOFF) run signoff/lytham_tpk.toml --only lock,design,bench,mutants -j 8 --out $(BUILD)/signoff/function
 
 reset-x:
 	bash tools/reset_x_check.sh
@@ -125,7 +131,7 @@ reset-x-netlist:
 .PHONY: signoff closure-report layout-report
 signoff: final
 	status=0; \
-	signoff run signoff/lytham_tpk.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/lytham_tpk || status=1; \
+	$(SIGNOFF) run signoff/lytham_tpk.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/lytham_tpk || status=1; \
 	$(MAKE) layout-report LAYOUT_SPEF=$(BUILD)/signoff/lytham_tpk/parasitics || status=1; \
 	$(MAKE) closure-report LAYOUT_SPEF=$(BUILD)/signoff/lytham_tpk/parasitics || status=1; \
 	$(MAKE) check-floorplan || status=1; \

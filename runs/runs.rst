@@ -93,10 +93,21 @@ router's count of overflowed edges before its repair.
      - 0
      - 143,578
      - 26,240
+   * - ``08_ci_rehearsal`` (CI on c1f12ac)
+     - b134541
+     - function checks (mutant check error)
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - not synthesized
+     - not placed
 
 Records: ``01_first_synthesis.rst`` (cell count per unit and the lane
 count), ``02_first_placement.rst``, ``03_placed_timing.rst``, ``04_placement_repair.rst``,
 ``05_clock_tree_and_route.rst``, ``06_full_pass.rst``,
 ``07_closure.rst`` (the outline at RTL freeze, the closure by class and
-the release run), ``vt_report.rst``. The sign-off command's recorded
+the release run), ``08_ci_rehearsal.rst`` (a failed mutant check from
+a threaded RTL read), ``vt_report.rst``. The sign-off command's recorded
 figures, from the release run, are in ``signoff.csv``.

@@ -150,6 +150,12 @@ already the flat timing of the whole block.
   the drop is fed over the M9 straps, not real bump positions.
 - **Not done**: metal fill (filler and decap cells fill the rows), and no
   power recovery on the LVT cells that repair chose.
+- **Sign-off's RTL read**: once, in a CI rehearsal after the release, the
+  Yosys read behind the mutant check dropped every write port of one
+  register array, and the check's run with no mutant failed
+  (`runs/08_ci_rehearsal.rst`). The Makefile now holds that Yosys to one
+  thread. The cause, a race in its threaded clean-up pass, is inferred
+  and was not reproduced; the release run was made before the change.
 - The release run was made in a clone that had no locked limits beside
   it, so its lock check read N/A; `signoff run --only lock` in the working
   tree, on the same limits, passed.
