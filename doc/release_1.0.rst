@@ -5,7 +5,8 @@ Release 1.0 is the block ``lytham_tpk`` as built from commit ``050819c``:
 the RTL frozen at ``b134541``, the outline set from the frozen netlist,
 and the layout flow with its ECO stage. The commits after ``050819c`` in
 this release change only documents, the hand-off views' scripts, the CI
-set-up and the run records; no file that builds the layout or that sign-off reads
+set-up, the thread count of the sign-off command's RTL reader and the run
+records; no file that builds the layout or that sign-off reads
 changed.
 
 Release run
