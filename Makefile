@@ -13,7 +13,7 @@ FINAL_DEF := $(TPK_OUT)/final/lytham_tpk.def
 
 export FLOW_HOME ?= /opt/orfs/flow
 
-.PHONY: all tech synth outline floorplan place cts route final views check-floorplan early pictures
+.PHONY: all tech synth outline floorplan place cts route final views check-floorplan early pictures eco-source eco
 
 all: place
 
@@ -24,6 +24,11 @@ tech: $(TECH_DIR)/tech.mk
 $(TECH_DIR)/tech.mk: $(PROJECT)/scripts/tech_setup.py
 	python3 $(PROJECT)/scripts/tech_setup.py --out $(TECH_DIR)
 	touch -c $@
+
+# Release 1.1 ECO (format bit 2 turns vertex merging off): a patch to a copy
+# of the 1.0 sources, and a script on the routed 1.0 database
+ECO_OUT := $(BUILD)/eco1
+ECO_PATCH := $(PROJECT)/eco/eco1.patch
 
 include $(PROJECT)/tools/flow.mk
 
@@ -36,6 +41,11 @@ outline:
 	tclsh $(PROJECT)/flow/outline.tcl $(PROJECT)/flow/outline_figures.txt $(OUTLINE)
 
 floorplan: tech orfs-floorplan
+
+eco-source:
+	python3 $(PROJECT)/scripts/eco_source.py --patch $(ECO_PATCH) --out $(ECO_OUT)
+
+eco: eco-layout
 
 place: tech orfs-place
 
@@ -129,7 +139,7 @@ reset-x-netlist:
 # project's own checks and figures. Every step runs, and the target fails
 # if any of them failed.
 .PHONY: signoff closure-report layout-report
-signoff: final
+signoff: final eco
 	status=0; \
 	$(SIGNOFF) run signoff/lytham_tpk.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/lytham_tpk || status=1; \
 	$(MAKE) layout-report LAYOUT_SPEF=$(BUILD)/signoff/lytham_tpk/parasitics || status=1; \
@@ -138,12 +148,68 @@ signoff: final
 	$(MAKE) scan-shift || status=1; \
 	$(MAKE) reset-x || status=1; \
 	$(MAKE) reset-x-netlist || status=1; \
+	$(MAKE) eco-signoff || status=1; \
 	exit $$status
+
+# release 1.1: the ECO's sign-off configuration and the project's own
+# checks on the ECO layout
+eco-signoff: eco
+	status=0; \
+	$(SIGNOFF) run signoff/lytham_tpk_eco1.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/lytham_tpk_eco1 || status=1; \
+	$(MAKE) layout-report TPK_OUT=$(ECO_OUT) LAYOUT_SPEF=$(BUILD)/signoff/lytham_tpk_eco1/parasitics || status=1; \
+	$(MAKE) closure-report TPK_OUT=$(ECO_OUT) LAYOUT_SPEF=$(BUILD)/signoff/lytham_tpk_eco1/parasitics || status=1; \
+	$(MAKE) eco-check-route || status=1; \
+	$(MAKE) eco-equivalence || status=1; \
+	$(MAKE) eco-scan-shift || status=1; \
+	$(MAKE) eco-reset-x-netlist || status=1; \
+	exit $$status
+
+# Hand-off views of the ECO layout, from its own sign-off run's parasitics.
+# Its abstract must equal 1.0's, so that chip integration keeps the old one.
+ECO_VIEWS_SPEF ?= $(BUILD)/signoff/lytham_tpk_eco1/parasitics
+eco-views:
+	$(MAKE) views TPK_OUT=$(ECO_OUT) VIEWS_SPEF=$(ECO_VIEWS_SPEF)
+	python3 scripts/compare_lef.py $(TPK_OUT)/views/lytham_tpk.lef $(ECO_OUT)/views/lytham_tpk.lef
+
+# the ECO's router violations and its flow slack, against signoff/pending
+eco-check-route:
+	python3 scripts/check_route.py $(ECO_LOGS) --eco \
+	  --drc-report $(ECO_OUT)/orfs/reports/asap7/lytham_tpk/base/eco1_drc.rpt
+
+# The ECO adds no register, so the chains are the 1.0 layout's.
+eco-scan-shift:
+	SCAN_SHIFT_OUT=$(ECO_OUT)/scan_shift bash tools/scan_shift.sh $(ECO_RESULTS)/6_final.v $(SCAN_CHAINS)
+
+eco-reset-x-netlist:
+	RESET_X_OUT=$(ECO_OUT)/reset_x_netlist bash tools/reset_x_check.sh --netlist $(ECO_RESULTS)/6_final.v
+
+# Every run of the patched testbench: 1.0's twelve, and the four of format
+# bit 2 that the ECO's sign-off configuration lists as a second bench,
+# since the sign-off command's bench check takes twelve runs at most.
+ECO_EXTRA_RUNS = python3 -c 'import sys, tomllib; \
+  print("\0".join(run for bench in tomllib.load(open(sys.argv[1], "rb"))["extra_bench"] for run in bench["plusargs"]), end="")' \
+  $(PROJECT)/signoff/lytham_tpk_eco1.toml
+
+# the patched model's self-tests, and its cases against their generator
+eco-model: eco-source
+	cd $(ECO_OUT)/src && python3 -m pytest -q -p no:cacheprovider tests/test_model.py
+	cd $(ECO_OUT)/src && python3 tests/gen_cases.py --check
+
+eco-bench: eco-source
+	DESIGN_JSON=$(ECO_OUT)/design.json BENCH_OUT=$(ECO_OUT)/bench bash scripts/run_bench.sh
+	$(ECO_EXTRA_RUNS) | DESIGN_JSON=$(ECO_OUT)/design.json BENCH_OUT=$(ECO_OUT)/bench_extra xargs -0 bash scripts/run_bench.sh
+
+# the testbench of the patched copy, with the same checks as for 1.0
+eco-bench-signoff: eco-source
+	$(SIGNOFF) run signoff/lytham_tpk_eco1.toml --only lock,design,bench -j 8 --out $(BUILD)/signoff/function_eco1
+
+.PHONY: eco-signoff eco-check-route eco-scan-shift eco-reset-x-netlist eco-bench-signoff eco-bench eco-model eco-views
 
 SIGNOFF_JOBS ?= 6
 
 # the README's test command: what CI runs on every landing
-ci: model cases-check bench-signoff reset-x synth place check-floorplan early final check-route equivalence scan-shift reset-x-netlist
+ci: model cases-check bench-signoff reset-x synth place check-floorplan early final check-route equivalence scan-shift reset-x-netlist \
+  eco-source eco-model eco-bench eco-bench-signoff eco eco-check-route eco-equivalence
 
 test: ci
 
@@ -151,3 +217,15 @@ test: ci
 .PHONY: equivalence
 equivalence: final
 	bash $(PROJECT)/tools/equivalence.sh $(TPK_OUT)/equivalence $(TECH_DIR) $(SYNTH_DIR) $(RESULTS) $(FLOW_THREADS) $(RTL_FILES)
+
+# The ECO's final netlist against the patched RTL, and against the 1.0 RTL
+# with merging held on. The equivalence checker holds only ports, and format
+# bit 2 is a register, so the netlist's copy has the patch's one input (the
+# first repeater of the merge control) tied to 1, which is merging on.
+ECO_MERGE_INPUT := eco1_merge_repeater_0/A
+.PHONY: eco-equivalence
+eco-equivalence: eco-layout eco-synth
+	EQUIV_LAYOUT_DB=$(ECO_RESULTS)/6_final.odb EQUIV_LAYOUT_ONLY=1 \
+	  bash $(PROJECT)/tools/equivalence.sh $(ECO_OUT)/equivalence $(TECH_DIR) $(ECO_SYNTH_DIR) $(ECO_RESULTS) $(FLOW_THREADS) $(ECO_RTL_FILES)
+	EQUIV_LAYOUT_DB=$(ECO_RESULTS)/6_final.odb EQUIV_LAYOUT_ONLY=1 EQUIV_TIE=$(ECO_MERGE_INPUT)=1 \
+	  bash $(PROJECT)/tools/equivalence.sh $(ECO_OUT)/equivalence_1_0 $(TECH_DIR) $(SYNTH_DIR) $(RESULTS) $(FLOW_THREADS) $(RTL_FILES)

@@ -451,8 +451,11 @@ in the order given below, farthest block first, and then commits.
      - ``format``
      - 0x00
      - bit 0: 1 disables strips (no triangle continues); bit 1: 1 gives
-       all three axes the widest of the three widths; bits 7:2 are
-       carried in the header only
+       all three axes the widest of the three widths; bit 2: 1 turns
+       vertex merging off, so that every valid record is its own
+       canonical slot whatever `Vertex dedup`_ finds; bits 7:3 are
+       carried in the header only. Release 1.0 carried bit 2 in the
+       header only, and with bit 2 at 0 the block behaves as release 1.0.
    * - 6
      - ``depth``
      - 0x04

@@ -30,11 +30,33 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("logs", type=pathlib.Path, help="the flow's log folder with the stage JSON files")
     parser.add_argument("--pending", type=pathlib.Path, default=pathlib.Path("signoff/pending"))
+    parser.add_argument("--eco", action="store_true",
+                        help="a layout changed by ECO: the router's count comes from the final stage")
+    parser.add_argument("--drc-report", type=pathlib.Path, action="append", default=[],
+                        help="a router violation report that must be empty, once for each ECO routing")
     args = parser.parse_args()
 
     pending = pending_keys(args.pending)
     failures = 0
-    for key, stage, metric, test, text in CHECKS:
+    checks = CHECKS
+    if args.eco:
+        checks = [("flow:route_drc", "6_report.json", "finish__route__drc_errors", lambda v: v == 0,
+                   "router DRC violations")] + CHECKS[1:]
+    for report in args.drc_report:
+        try:
+            count = sum(1 for line in report.read_text().splitlines() if line.strip().startswith("violation type"))
+        except OSError as error:
+            print(f"check_route: FAIL  router violations: {report} not read ({error})")
+            failures += 1
+            continue
+        if count == 0:
+            print(f"check_route: pass  router violations in {report.name}: 0")
+        elif "flow:route_drc" in pending:
+            print(f"check_route: open  router violations in {report.name}: {count} (listed as flow:route_drc)")
+        else:
+            print(f"check_route: FAIL  router violations in {report.name}: {count}")
+            failures += 1
+    for key, stage, metric, test, text in checks:
         path = args.logs / stage
         try:
             value = json.loads(path.read_text())[metric]

@@ -68,7 +68,7 @@ failed=0
 total=0
 for entry in "${runs[@]}"; do
   read -r -a words <<< "$entry"
-  name=$(echo "$entry" | sed 's/^+//; s/ +/,/g')
+  name=$(echo "$entry" | sed 's/^+//; s/ +/,/g; s|/|_|g')
   log="$out/logs/$name.log"
   start=$(date +%s.%N)
   set +e
