@@ -1,7 +1,13 @@
 #!/usr/bin/env bash
 # Equivalence of the layout's and the synthesized netlists with the RTL
-# usage: [EQUIV_LAYOUT_DB=X.odb] tools/equivalence.sh OUT_DIR TECH_DIR SYNTH_DIR RESULTS_DIR THREADS RTL_FILES..
+# usage: [EQUIV_LAYOUT_DB=X.odb] [EQUIV_LAYOUT_ONLY=1] [EQUIV_TIE=INST/PIN=0|1]
+#        tools/equivalence.sh OUT_DIR TECH_DIR SYNTH_DIR RESULTS_DIR THREADS RTL_FILES..
 # The layout is the final database by default, else the one named.
+# EQUIV_LAYOUT_ONLY leaves out the synthesized netlist, for a layout that an
+# ECO changed after synthesis, whose hints then come from a synthesis of the
+# RTL that it is proved against. EQUIV_TIE ties one input pin of the layout
+# netlist's copy to a constant, to hold an internal control that eqcheck can
+# only hold at a port.
 set -euo pipefail
 
 if [ $# -lt 6 ]; then
@@ -33,8 +39,17 @@ for file in "$placed_db" "$synth_netlist" "$stages/hints.lec" "$tech_dir/slow.li
 done
 cmp -s "$synth_dir/run/$top.v" "$synth_netlist" \
   || fail "the stages in $stages come from another synthesis run than $synth_netlist"
-cmp -s "$results_dir/1_2_yosys.v" "$synth_netlist" \
-  || fail "$placed_db was built from another synthesized netlist; run the layout flow first"
+layout_only=${EQUIV_LAYOUT_ONLY:-0}
+if [ "$layout_only" != 1 ]; then
+  cmp -s "$results_dir/1_2_yosys.v" "$synth_netlist" \
+    || fail "$placed_db was built from another synthesized netlist; run the layout flow first"
+fi
+tie=${EQUIV_TIE:-}
+tie_inst= tie_pin= tie_value=
+if [ -n "$tie" ]; then
+  [[ $tie =~ ^([^/]+)/([^=]+)=([01])$ ]] || fail "EQUIV_TIE must read INST/PIN=0 or INST/PIN=1, not $tie"
+  tie_inst=${BASH_REMATCH[1]} tie_pin=${BASH_REMATCH[2]} tie_value=${BASH_REMATCH[3]}
+fi
 
 # eqcheck refuses paths through symbolic links and inputs in its own folder,
 # so it runs in the real path with its inputs in in/.
@@ -63,12 +78,31 @@ foreach bterm [[ord::get_db_block] getBTerms] {
   }
 }
 puts "scan outputs removed: \$removed"
+if {"$tie_inst" ne ""} {
+  set block [ord::get_db_block]
+  set inst [\$block findInst {$tie_inst}]
+  if {\$inst eq "NULL" || [\$inst findITerm {$tie_pin}] eq "NULL"} {
+    error "no pin $tie_inst/$tie_pin to tie"
+  }
+  set iterm [\$inst findITerm {$tie_pin}]
+  \$iterm disconnect
+  set master [expr {$tie_value ? "TIEHIx1_ASAP7_75t_R" : "TIELOx1_ASAP7_75t_R"}]
+  set cell [odb::dbInst_create \$block [[ord::get_db] findMaster \$master] equivalence_tie]
+  set net [odb::dbNet_create \$block equivalence_tie]
+  [\$cell findITerm [expr {$tie_value ? "H" : "L"}]] connect \$net
+  \$iterm connect \$net
+  puts "tied: $tie_inst/$tie_pin to $tie_value"
+}
 write_verilog in/placed.v
 EOF
 laypnr -exit -no_init in/write_placed.tcl > in/write_placed.log 2>&1 \
   || { cat in/write_placed.log; fail "laypnr could not write the layout netlist"; }
 grep -q '^scan outputs removed: 16$' in/write_placed.log \
   || { cat in/write_placed.log; fail "the layout netlist does not have exactly 16 scan outputs"; }
+if [ -n "$tie" ]; then
+  grep -qx "tied: $tie_inst/$tie_pin to $tie_value" in/write_placed.log \
+    || { cat in/write_placed.log; fail "the layout netlist was not tied at $tie"; }
+fi
 
 cp "$synth_netlist" in/synthesized.v
 
@@ -118,10 +152,14 @@ EOF
 }
 
 run_check placed ref_no_scan.v placed.v
-run_check synthesized ref.v synthesized.v
+checks="placed"
+if [ "$layout_only" != 1 ]; then
+  run_check synthesized ref.v synthesized.v
+  checks="placed synthesized"
+fi
 
 # summary, passing only on exit 0 with tap cells alone dropped
-python3 - "$out_dir" "$((SECONDS - start))" "$placed_db" <<'EOF'
+python3 - "$out_dir" "$((SECONDS - start))" "$placed_db" "$checks" "$tie" <<'EOF'
 import json
 import re
 import sys
@@ -131,7 +169,7 @@ out_dir = Path(sys.argv[1])
 total_seconds = sys.argv[2]
 passed = True
 
-for name in ("placed", "synthesized"):
+for name in sys.argv[4].split():
     folder = out_dir / name
     status = int((folder / "status").read_text())
     seconds = (folder / "seconds").read_text().strip()
@@ -161,6 +199,11 @@ for name in ("placed", "synthesized"):
         print(f"   see {folder / 'eqcheck.log'}")
         passed = False
 
+if sys.argv[5]:
+    pin, value = sys.argv[5].split("=")
+    print(f"   held: the layout netlist's pin {pin} tied to {value}")
+if "synthesized" not in sys.argv[4].split():
+    print("== the synthesized netlist was not compared (layout only)")
 print("== left out")
 print("   filler and decap cells; scan_out of the layout netlist (the chains), and scan shifting, since scan_en is held at 0")
 print("   glitches on clocks and resets, and the core_clk and ring_clk crossings (control_rule off)")
