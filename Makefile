@@ -218,14 +218,16 @@ test: ci
 equivalence: final
 	bash $(PROJECT)/tools/equivalence.sh $(TPK_OUT)/equivalence $(TECH_DIR) $(SYNTH_DIR) $(RESULTS) $(FLOW_THREADS) $(RTL_FILES)
 
-# The ECO's final netlist against the patched RTL, and against the 1.0 RTL
-# with merging held on. The equivalence checker holds only ports, and format
-# bit 2 is a register, so the netlist's copy has the patch's one input (the
-# first repeater of the merge control) tied to 1, which is merging on.
+# The ECO's netlists against the RTL. The ECO's own synthesis is proved
+# against the patched RTL here, and the ECO layout against that synthesis by
+# the sign-off command's equiv check. The ECO layout is proved against the
+# 1.0 RTL with merging held on: the equivalence checker holds only ports, and
+# format bit 2 is a register, so the netlist's copy has the patch's one input
+# (the first repeater of the merge control) tied to 1, which is merging on.
 ECO_MERGE_INPUT := eco1_merge_repeater_0/A
 .PHONY: eco-equivalence
 eco-equivalence: eco-layout eco-synth
-	EQUIV_LAYOUT_DB=$(ECO_RESULTS)/6_final.odb EQUIV_LAYOUT_ONLY=1 \
+	EQUIV_LAYOUT_DB=$(ECO_RESULTS)/6_final.odb EQUIV_CHECKS=synthesized \
 	  bash $(PROJECT)/tools/equivalence.sh $(ECO_OUT)/equivalence $(TECH_DIR) $(ECO_SYNTH_DIR) $(ECO_RESULTS) $(FLOW_THREADS) $(ECO_RTL_FILES)
-	EQUIV_LAYOUT_DB=$(ECO_RESULTS)/6_final.odb EQUIV_LAYOUT_ONLY=1 EQUIV_TIE=$(ECO_MERGE_INPUT)=1 \
+	EQUIV_LAYOUT_DB=$(ECO_RESULTS)/6_final.odb EQUIV_CHECKS=placed EQUIV_TIE=$(ECO_MERGE_INPUT)=1 \
 	  bash $(PROJECT)/tools/equivalence.sh $(ECO_OUT)/equivalence_1_0 $(TECH_DIR) $(SYNTH_DIR) $(RESULTS) $(FLOW_THREADS) $(RTL_FILES)

@@ -315,8 +315,28 @@ every M9 strap from above (M8 and M9 carry no signal of ours). Static
 drop is limited to 3% of the supply within the block, which leaves the
 cluster's own grid its share of the chip's budget; sign-off measured
 1.67% on ``VDD`` (11.7 mV) and 1.59% on ``VSS`` with the grid fed over the
-M9 straps. The block draws 217.7 mW at TT
-on the sustained workload.
+M9 straps. The block draws 217.7 mW at TT on the sustained workload. The
+power check of the release run splits it as below. The macros' share comes
+from the fakeram's typical-only Liberty on the workload's activity, so it is
+an estimate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Power at TT
+   * - Macros (20 fakeram, estimate)
+     - 139.3 mW
+   * - Clock tree
+     - 15.1 mW
+   * - Registers
+     - 36.1 mW
+   * - Combinational logic
+     - 27.2 mW
+   * - Leakage (all cells)
+     - 2.6 mW
+   * - Total
+     - 217.7 mW
 
 Cell library
 ------------
@@ -358,8 +378,9 @@ of each flavour (``runs/vt_report.rst``).
 Estimates
 ---------
 
-The fakeram macros have typical-only timing views and a stated power, so
-paths through them are timed with the typical view and 10% derates at
-every corner, and the power and the drop rest on 3 mW per 256x64 macro and
-5 mW per 256x128 macro. The drop is fed over the M9 straps, not from real
-bump positions, and the cluster's own drop comes on top.
+The fakeram macros have typical-only timing and power views, so paths
+through them are timed with the typical view and 10% derates at every
+corner, and their power (139.3 mW of the 217.7 mW) and the drop it causes
+come from that typical Liberty on the workload's activity. The drop is fed
+over the M9 straps, not from real bump positions, and the cluster's own
+drop comes on top.
