@@ -1,13 +1,13 @@
 #!/usr/bin/env bash
 # Equivalence of the layout's and the synthesized netlists with the RTL
-# usage: [EQUIV_LAYOUT_DB=X.odb] [EQUIV_LAYOUT_ONLY=1] [EQUIV_TIE=INST/PIN=0|1]
+# usage: [EQUIV_LAYOUT_DB=X.odb] [EQUIV_CHECKS="placed synthesized"] [EQUIV_TIE=INST/PIN=0|1]
 #        tools/equivalence.sh OUT_DIR TECH_DIR SYNTH_DIR RESULTS_DIR THREADS RTL_FILES..
 # The layout is the final database by default, else the one named.
-# EQUIV_LAYOUT_ONLY leaves out the synthesized netlist, for a layout that an
-# ECO changed after synthesis, whose hints then come from a synthesis of the
-# RTL that it is proved against. EQUIV_TIE ties one input pin of the layout
-# netlist's copy to a constant, to hold an internal control that eqcheck can
-# only hold at a port.
+# EQUIV_CHECKS picks the proofs. For a layout that an ECO changed after
+# synthesis, the layout is proved with the hints of the synthesis it was
+# built from, and the ECO's own synthesis alone against its RTL.
+# EQUIV_TIE ties one input pin of the layout netlist's copy to a constant,
+# to hold an internal control that eqcheck can only hold at a port.
 set -euo pipefail
 
 if [ $# -lt 6 ]; then
@@ -39,11 +39,15 @@ for file in "$placed_db" "$synth_netlist" "$stages/hints.lec" "$tech_dir/slow.li
 done
 cmp -s "$synth_dir/run/$top.v" "$synth_netlist" \
   || fail "the stages in $stages come from another synthesis run than $synth_netlist"
-layout_only=${EQUIV_LAYOUT_ONLY:-0}
-if [ "$layout_only" != 1 ]; then
-  cmp -s "$results_dir/1_2_yosys.v" "$synth_netlist" \
-    || fail "$placed_db was built from another synthesized netlist; run the layout flow first"
-fi
+checks=${EQUIV_CHECKS:-placed synthesized}
+case " $checks " in
+  *" placed "*)
+    cmp -s "$results_dir/1_2_yosys.v" "$synth_netlist" \
+      || fail "$placed_db was built from another synthesized netlist; run the layout flow first" ;;
+esac
+for check in $checks; do
+  [[ $check == placed || $check == synthesized ]] || fail "unknown check $check in EQUIV_CHECKS"
+done
 tie=${EQUIV_TIE:-}
 tie_inst= tie_pin= tie_value=
 if [ -n "$tie" ]; then
@@ -151,12 +155,12 @@ EOF
   echo "$((SECONDS - check_start))" > "$name/seconds"
 }
 
-run_check placed ref_no_scan.v placed.v
-checks="placed"
-if [ "$layout_only" != 1 ]; then
-  run_check synthesized ref.v synthesized.v
-  checks="placed synthesized"
-fi
+for check in $checks; do
+  case $check in
+    placed) run_check placed ref_no_scan.v placed.v ;;
+    synthesized) run_check synthesized ref.v synthesized.v ;;
+  esac
+done
 
 # summary, passing only on exit 0 with tap cells alone dropped
 python3 - "$out_dir" "$((SECONDS - start))" "$placed_db" "$checks" "$tie" <<'EOF'
@@ -202,8 +206,9 @@ for name in sys.argv[4].split():
 if sys.argv[5]:
     pin, value = sys.argv[5].split("=")
     print(f"   held: the layout netlist's pin {pin} tied to {value}")
-if "synthesized" not in sys.argv[4].split():
-    print("== the synthesized netlist was not compared (layout only)")
+for name in ("placed", "synthesized"):
+    if name not in sys.argv[4].split():
+        print(f"== the {name} netlist was not compared here")
 print("== left out")
 print("   filler and decap cells; scan_out of the layout netlist (the chains), and scan shifting, since scan_en is held at 0")
 print("   glitches on clocks and resets, and the core_clk and ring_clk crossings (control_rule off)")
