@@ -136,11 +136,12 @@ reset-x-netlist:
 	RESET_X_OUT=$(BUILD)/reset_x_netlist bash tools/reset_x_check.sh --netlist $(FINAL_NETLIST)
 
 # The whole sign-off run on a layout rebuilt from the RTL, then the
-# project's own checks and figures. Every step runs, and the target fails
-# if any of them failed.
+# project's own checks and figures, for release 1.1's ECO layout first and
+# then for 1.0's. Every step runs, and the target fails if any failed.
 .PHONY: signoff closure-report layout-report
 signoff: final eco
 	status=0; \
+	$(MAKE) eco-signoff || status=1; \
 	$(SIGNOFF) run signoff/lytham_tpk.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/lytham_tpk || status=1; \
 	$(MAKE) layout-report LAYOUT_SPEF=$(BUILD)/signoff/lytham_tpk/parasitics || status=1; \
 	$(MAKE) closure-report LAYOUT_SPEF=$(BUILD)/signoff/lytham_tpk/parasitics || status=1; \
@@ -148,7 +149,6 @@ signoff: final eco
 	$(MAKE) scan-shift || status=1; \
 	$(MAKE) reset-x || status=1; \
 	$(MAKE) reset-x-netlist || status=1; \
-	$(MAKE) eco-signoff || status=1; \
 	exit $$status
 
 # release 1.1: the ECO's sign-off configuration and the project's own

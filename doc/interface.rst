@@ -307,6 +307,14 @@ share an entry, not only where they land. Two
 different codes on one address lose their merge with any later copy of
 the second code, which costs compression and never correctness.
 
+From release 1.1, format bit 2 turns merging off. The table is still
+probed and written as above, but every valid record is its own canonical
+slot, so a leaf with repeated codes keeps each record as a vertex of its
+own and may need more blocks (it can split where the merged leaf fits
+one block). A decoder or a bring-up test then gets every record back in
+its own slot, and a merge fault can be told from a packing fault.
+Release 1.0 ignores the bit here and carries it in the header only.
+
 Strip order
 -----------
 
