@@ -129,6 +129,16 @@ shared vertices that decode to the same position in neighbouring leaves.
 The folders take about 1.8 MB. No two configurations in the whole set
 share format bits 7:2, and only the workload case uses the reset values.
 
+Release 1.1's model and cases are part of the ECO patch
+(``eco/eco1.patch``), which ``make eco-source`` applies to a copy under
+``build/eco1/src``. There the model gives format bit 2 its meaning
+(``FORMAT_NO_MERGE``: every valid record is its own canonical slot, while
+the hash table still runs), the generator writes three more folders
+(``nomerge``, ``nomerge_workload`` and ``flip``, about 0.8 MB together),
+and the five folders whose configuration tags had bit 2 set get tags with
+bit 2 at 0. ``make eco-model`` runs the patched self-tests (82) and checks
+every patched folder against its generator.
+
 Two facts follow from the interface and shape the cases. First, only a
 whole leaf can overflow. Seven triangles with 16 vertices at the widest
 width take 109 + 7 × 20 + 15 × 51 = 1014 bits, so every half of a split

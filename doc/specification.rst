@@ -170,6 +170,19 @@ for good. With this hold a context is free sixteen cycles after the
 leaf's first beat, which is as long as four contexts allow at that rate.
 A read that comes back later than the hold still delays its leaf.
 
+From release 1.1, format bit 2 turns merging off. The probe, the table
+and the context registers run exactly as before, and the bit acts after
+the dedup's output register: with it set, the leaf's canonical slot *s*
+reads *s* for every slot. The configuration is applied only with the
+pipeline empty, so the bit never changes under a leaf in that register.
+Release 1.1 is built as an ECO on the routed 1.0 layout, with the RTL
+change as a patch (``eco/eco1.patch``) to a copy of the 1.0 sources. In
+the layout it is one gate on each of the 64 canonical slot bits (69
+gates, since five bits fan out through a buffer or an inverter into both
+the register's hold path and the strip former) and seven buffers that
+carry the bit from the configuration register, 76 cells in all
+(``runs/09_eco_merge_off.rst``).
+
 Strip former
 ~~~~~~~~~~~~
 
@@ -407,7 +420,10 @@ south edges, at least four tracks apart. Signals route on M1 to M7. The
 power grid has rails on M1 and M2, straps on M5 and M6 (over the macros
 too, meeting their M4 supply pins), and a mesh on M8 and M9 that brings
 the supply in; M8 and M9 carry no signals. Static drop is limited to 3%
-per rail, with the macros at 3 mW (256x64) and 5 mW (256x128).
+per rail. The limits state 3 mW per 256x64 macro and 5 mW per 256x128
+macro, but the power check takes the macros' power from their typical
+Liberty on the workload, which gave 139.3 mW for the 20 of them in the
+1.0 release run (an estimate).
 
 The clock enters at the middle of the west edge. The tree is built for
 the registers alone; then each macro's clock pin is hung on it behind a
@@ -479,6 +495,20 @@ decodes every block it writes back to the leaf's triangles. Its runs:
   in each cycle of the commit crossing, with an access in the first
   cycle after each reset;
 * a short run after scan shift.
+
+Release 1.1's patched bench keeps these twelve runs and adds four for
+format bit 2: leaves with repeated codes in one beat and across beats
+under bit 2 at 0 and at 1, including leaves that split only because
+nothing merged (``nomerge``); a sustained workload with bit 2 set, whose
+cycles per leaf are reported without a target (``nomerge_sustained``);
+and commits that flip bit 2 between leaves in mid-traffic, on two seeds
+(``flip``). The sign-off command takes at most twelve runs in a bench, so
+the four run there as a second bench of the same top, which its coverage
+and mutant checks use and its bench check does not; ``make eco-bench``
+runs all sixteen. Five 1.0 case folders had bit 2 set in the format tags
+that tell their configurations apart. In the patched cases those tags
+move to values with bit 2 at 0, so only the format byte of their
+``cfg.hex`` and of the headers in ``blk.hex`` changes.
 
 Assertions in the RTL cover the probe latency and the strip former's
 staging schedule. A four-state simulation checks that no control output
