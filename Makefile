@@ -171,6 +171,12 @@ eco-views:
 	$(MAKE) views TPK_OUT=$(ECO_OUT) VIEWS_SPEF=$(ECO_VIEWS_SPEF)
 	python3 scripts/compare_lef.py $(TPK_OUT)/views/lytham_tpk.lef $(ECO_OUT)/views/lytham_tpk.lef
 
+# the cells that the ECO added and their nets, highlighted on its layout
+eco-pictures:
+	mkdir -p $(ECO_OUT)/pictures
+	TPK_DEF=$(ECO_OUT)/final/lytham_tpk.def TPK_LEFS="$(TECH_LEFS)" TPK_PICTURES=$(ECO_OUT)/pictures TPK_ECO='eco1_*' \
+	  QT_QPA_PLATFORM=offscreen openroad -no_init -exit $(PROJECT)/scripts/pictures.tcl
+
 # the ECO's router violations and its flow slack, against signoff/pending
 eco-check-route:
 	python3 scripts/check_route.py $(ECO_LOGS) --eco \
@@ -203,7 +209,7 @@ eco-bench: eco-source
 eco-bench-signoff: eco-source
 	$(SIGNOFF) run signoff/lytham_tpk_eco1.toml --only lock,design,bench -j 8 --out $(BUILD)/signoff/function_eco1
 
-.PHONY: eco-signoff eco-check-route eco-scan-shift eco-reset-x-netlist eco-bench-signoff eco-bench eco-model eco-views
+.PHONY: eco-signoff eco-check-route eco-scan-shift eco-reset-x-netlist eco-bench-signoff eco-bench eco-model eco-views eco-pictures
 
 SIGNOFF_JOBS ?= 6
 

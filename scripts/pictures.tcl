@@ -1,10 +1,17 @@
 # Layout pictures of a DEF: placed.png and density.png of a placed design,
+# eco.png of the cells an ECO added (TPK_ECO=pattern),
 # or routed.png of a routed one (TPK_ROUTED=1)
 # usage: TPK_DEF=design.def TPK_LEFS=".." TPK_PICTURES=folder [TPK_ROUTED=1]
 #        QT_QPA_PLATFORM=offscreen openroad -no_init -exit scripts/pictures.tcl
 
 set routed [expr {[info exists ::env(TPK_ROUTED)] && $::env(TPK_ROUTED) eq "1"}]
 set names [expr {$routed ? {routed} : {placed density}}]
+
+# with TPK_ECO=pattern, eco.png of the cells an ECO added, highlighted
+set eco [expr {[info exists ::env(TPK_ECO)] ? $::env(TPK_ECO) : ""}]
+if {$eco ne ""} {
+  set names {eco}
+}
 
 # The design is read without the GUI, which then opens only to draw and
 # runs this file a second time.
@@ -37,6 +44,23 @@ gui::set_display_controls "Shape Types/*" visible true
 gui::set_display_controls "Misc/Instances/Pins" visible true
 gui::set_display_controls "Misc/Instances/Blockages" visible true
 gui::set_display_controls "Misc/Scale bar" visible true
+if {$eco ne ""} {
+  gui::set_display_controls "Shape Types/Routing/*" visible false
+  gui::set_display_controls "Instances/Physical/*" visible false
+  select -type Inst -name $eco -highlight 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match $eco [$inst getName]]} {
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+          select -type Net -name [$net getName] -highlight 1
+        }
+      }
+    }
+  }
+  save_image -resolution $resolution $folder/eco.png
+  return
+}
 if {$routed} {
   gui::set_display_controls "Nets/*" visible true
   gui::set_display_controls "Nets/Power" visible false
