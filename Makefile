@@ -55,8 +55,9 @@ route: tech orfs-route
 
 final: tech orfs-final
 
-# hand-off views for chip integration, from the final database
-views: tech orfs-views
+# hand-off views for chip integration, from the final databases of 1.0
+# and of the release 1.1 ECO
+views: tech orfs-views eco-views
 
 check-floorplan:
 	TPK_DEF=$(PLACED_DEF) TPK_LEFS="$(TECH_LEFS)" TPK_CONFIG=$(PROJECT)/flow/config.mk TPK_OUTLINE=$(OUTLINE) \
@@ -167,9 +168,9 @@ eco-signoff: eco
 # Hand-off views of the ECO layout, from its own sign-off run's parasitics.
 # Its abstract must equal 1.0's, so that chip integration keeps the old one.
 ECO_VIEWS_SPEF ?= $(BUILD)/signoff/lytham_tpk_eco1/parasitics
-eco-views:
-	$(MAKE) views TPK_OUT=$(ECO_OUT) VIEWS_SPEF=$(ECO_VIEWS_SPEF)
-	python3 scripts/compare_lef.py $(TPK_OUT)/views/lytham_tpk.lef $(ECO_OUT)/views/lytham_tpk.lef
+eco-views: tech eco-reference-lef
+	$(MAKE) orfs-views TPK_OUT=$(ECO_OUT) VIEWS_SPEF=$(ECO_VIEWS_SPEF)
+	python3 scripts/compare_lef.py $(ECO_OUT)/views_reference/lytham_tpk.lef $(ECO_OUT)/views/lytham_tpk.lef
 
 # the cells that the ECO added and their nets, highlighted on its layout
 eco-pictures:
