@@ -219,3 +219,13 @@ eco-layout: final eco-synth
 	grep '^eco' $(ECO_LOGS)/6_report.log
 
 .PHONY: eco-synth eco-layout
+
+# 1.0's abstract, written from the 1.0 database by the views' layout step,
+# for the comparison with the ECO's
+eco-reference-lef:
+	mkdir -p $(ECO_OUT)/views_reference/work
+	TPK_VIEWS_STEP=layout TPK_VIEWS=$(ECO_OUT)/views_reference TPK_ODB=$(RESULTS)/6_final.odb TPK_SDC=$(SDC) \
+	  $(LAYPNR) -exit -no_init -threads $(FLOW_THREADS) $(PROJECT)/scripts/views.tcl \
+	  > $(ECO_OUT)/views_reference/work/layout.log 2>&1 || { tail -20 $(ECO_OUT)/views_reference/work/layout.log; exit 1; }
+
+.PHONY: eco-reference-lef
