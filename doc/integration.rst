@@ -6,6 +6,24 @@ one per graphics cluster. The port behaviour is in the interface document
 and the build in the specification; what follows is what the cluster
 around the block has to provide and what it gets.
 
+Release 1.1
+-----------
+
+Release 1.1 changes one thing at the ports: bit 2 of the ``format``
+configuration byte turns vertex merging off (the interface document's
+configuration table). Software that leaves the bit at 0 sees exactly the
+1.0 block. Software that set it in 1.0, where it was only carried into
+the header, must clear it to keep merging.
+
+The block was changed by an ECO on the routed 1.0 layout, and everything
+that the cluster's floorplan uses stays as it was: pins and their order,
+outline and notch, the place of every 1.0 cell, and the clock tree. The
+abstract of the ECO layout equals 1.0's pin for pin and shape for shape
+(``make views`` compares them), so no new abstract is needed. The
+netlist, GDS, parasitics, constraints and timing models of release 1.1
+are in ``build/eco1/views/`` and replace 1.0's; they are written and
+checked as below, from the ECO layout and its own sign-off run.
+
 Views
 -----
 

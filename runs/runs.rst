@@ -103,11 +103,23 @@ router's count of overflowed edges before its repair.
      - not routed
      - not synthesized
      - not placed
+   * - ``09_eco_merge_off``, release run (``make signoff`` on 43e5f97)
+     - b134541 with ``eco/eco1.patch``
+     - functional ECO on the 1.0 database, sign-off
+     - +5.2
+     - 0
+     - +6.2
+     - incremental, 146 nets
+     - 0
+     - 143,298 (the patched RTL; the layout is 1.0's netlist and 76 cells)
+     - 26,247
 
 Records: ``01_first_synthesis.rst`` (cell count per unit and the lane
 count), ``02_first_placement.rst``, ``03_placed_timing.rst``, ``04_placement_repair.rst``,
 ``05_clock_tree_and_route.rst``, ``06_full_pass.rst``,
 ``07_closure.rst`` (the outline at RTL freeze, the closure by class and
 the release run), ``08_ci_rehearsal.rst`` (a failed mutant check from
-a threaded RTL read), ``vt_report.rst``. The sign-off command's recorded
-figures, from the release run, are in ``signoff.csv``.
+a threaded RTL read), ``09_eco_merge_off.rst`` (release 1.1, format bit
+2 as an ECO), ``vt_report.rst``. The sign-off command's recorded figures
+are in ``signoff.csv``: ``lytham_tpk`` from the 1.0 release run and
+``lytham_tpk_eco1`` from the 1.1 release run.

@@ -14,3 +14,18 @@ lytham_tpk,setup_slack_ns,0.005478
 lytham_tpk,synth_cells,143578
 lytham_tpk,timed_endpoints,139414
 lytham_tpk,wire_length_um,1.37802e+06
+lytham_tpk_eco1,bench_cycles,1095
+lytham_tpk_eco1,bench_cycles_per_leaf,4
+lytham_tpk_eco1,cell_area_um2,26246.9
+lytham_tpk_eco1,core_area_um2,84025.6
+lytham_tpk_eco1,die_area_um2,84025.6
+lytham_tpk_eco1,excepted_endpoints,208
+lytham_tpk_eco1,exceptions,12
+lytham_tpk_eco1,hold_slack_ns,0.006201
+lytham_tpk_eco1,max_delays_ns,0.909
+lytham_tpk_eco1,period_ns,0.909
+lytham_tpk_eco1,power_mw,217.714
+lytham_tpk_eco1,setup_slack_ns,0.005236
+lytham_tpk_eco1,synth_cells,143298
+lytham_tpk_eco1,timed_endpoints,139414
+lytham_tpk_eco1,wire_length_um,1.3785e+06
