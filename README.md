@@ -99,9 +99,9 @@ all sixteen runs of the patched bench, the sign-off command's lock,
 design and testbench checks for `signoff/lytham_tpk_eco1.toml`, the ECO
 on the routed 1.0 database through detailed routing, the route check of
 the ECO and both of its equivalence proofs. `.ci/run` installs what it
-needs and calls it; a rehearsal of `43e5f97` from a clean clone with an
-empty home folder and only the system paths passed in 29 minutes, while
-a sign-off run shared the machine.
+needs and calls it; rehearsals of `43e5f97` and `81247ef` from clean
+clones with an empty home folder and only the system paths passed in 29
+and 30 minutes, while a sign-off run shared the machine.
 
 The whole sign-off run and the project's own checks:
 
