@@ -41,7 +41,9 @@ beside the locked files, with an empty home folder, the layout on 8
 threads and the sign-off command with ``-j 6``. Its ECO half printed
 **SIGNOFF PASS** for ``lytham_tpk_eco1``, and every check of the
 project's own on the ECO layout passed. Its 1.0 half stopped on a full
-disk and was run again in the same clone (``runs/09_eco_merge_off.rst``).
+disk and was run again in the same clone, where it printed **SIGNOFF
+PASS** for ``lytham_tpk`` with the lock check passed and all 17 recorded
+figures within 2% of the 1.0 release run's (``runs/09_eco_merge_off.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -140,7 +142,8 @@ views, no metal fill, no LVT power recovery), release 1.1 has these:
 * The 1.0 half of the 1.1 release run stopped: the disk filled while its
   sign-off ran (its crossings, drc and equiv checks ended in errors), and
   the run was then lost with the shell that started it. The 1.0 sign-off
-  was started again in the same clone, on the same layout; its result is
-  in ``runs/09_eco_merge_off.rst``. The 1.0 layout is byte for byte the
-  1.0 release layout, which the 1.0 release run and a later run of
-  ``8063a55`` beside the locked files signed off.
+  run again in the same clone on the same layout printed ``SIGNOFF PASS
+  lytham_tpk: 29 passed`` (lock passed, record 17 of 17 within 2% of the
+  1.0 release run). Both levels are therefore signed off on ``43e5f97``,
+  but not yet by one uninterrupted ``make signoff``, which needs about
+  40 GB of free disk.

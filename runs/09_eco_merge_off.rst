@@ -223,7 +223,20 @@ sign-off ran, so its crossings, drc and equiv checks ended in errors (an
 ABC run left no answer), and the run was then lost with the shell that
 had started it. We freed the space and ran the 1.0 half again in the same
 clone: ``signoff run signoff/lytham_tpk.toml -j 6`` and then the 1.0 own
-checks, as the second half of ``make signoff`` runs them.
+checks, as the second half of ``make signoff`` runs them. Its record
+check compared the 1.0 figures with the 1.0 release run's and found all
+17 within 2%:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  slack        36 of 36 items passed, 1073 s
+   PASS  clocks       16 of 16 items passed, 5602 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS lytham_tpk: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+So both levels passed sign-off in the one clone on the same commit, but
+not in one uninterrupted ``make signoff``.
 
 A note on power: run record 06 said the macros counted "by their stated 3
 and 5 mW". That was wrong. The power check takes the macros' power from

@@ -214,7 +214,8 @@ already the flat timing of the whole block.
 - The 1.0 half of the 1.1 release run stopped: the disk filled while its
   sign-off ran (its crossings, drc and equiv checks ended in errors), and
   the run was then lost with the shell that started it. The 1.0 sign-off
-  was started again in the same clone, on the same layout; its result is
-  in `runs/09_eco_merge_off.rst`. The 1.0 layout is byte for byte the
-  1.0 release layout, which the 1.0 release run and a later run of
-  `8063a55` beside the locked files signed off.
+  run again in the same clone on the same layout printed `SIGNOFF PASS
+  lytham_tpk: 29 passed` (lock passed, record 17 of 17 within 2% of the
+  1.0 release run). Both levels are therefore signed off on `43e5f97`,
+  but not yet by one uninterrupted `make signoff`, which needs about
+  40 GB of free disk.
