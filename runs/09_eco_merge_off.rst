@@ -235,8 +235,11 @@ check compared the 1.0 figures with the 1.0 release run's and found all
    PASS  record       17 of 17 items passed, 0 s
    SIGNOFF PASS lytham_tpk: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
-So both levels passed sign-off in the one clone on the same commit, but
-not in one uninterrupted ``make signoff``.
+The 1.0 own checks that followed (layout report, closure report,
+floorplan check, scan shift, four-state reset of the RTL and the final
+netlist) all passed. So both levels passed sign-off and the project's
+checks in the one clone on the same commit, but not in one uninterrupted
+``make signoff``.
 
 A note on power: run record 06 said the macros counted "by their stated 3
 and 5 mW". That was wrong. The power check takes the macros' power from
