@@ -75,9 +75,9 @@ obstructions, which cover it whole on M1 to M7 and leave the notch open,
 so the neighbour's cells and wires can use the notch once the cluster's
 placer is told that it is free. M8 and M9 carry nothing of ours but the
 supply straps, and each strap is a shape of its pin, so the cluster can
-route between them. The layers are taken from the database. We obstruct
-every routing layer up to the highest one with a signal wire, and put the
-supply straps above it into the pins.
+route between them. The layers are taken from the database. The abstract obstructs every
+routing layer up to the highest one with a signal wire, and puts the supply
+straps above it into the pins.
 
 The constraints files are the project constraints resolved for one mode
 and one corner. Each holds the commands of its own mode only, every
@@ -90,7 +90,7 @@ sourced, so plain OpenSTA reads them once the netlist is linked::
    read_sdc lytham_tpk_func_ss.sdc
    read_spef lytham_tpk_ss.spef
 
-Our constraints count the port budgets from the clock's arrival at the
+The block's constraints count the port budgets from the clock's arrival at the
 block's registers. They take a register near the mean arrival as the
 reference pin, and OpenSTA then counts ``-max`` delays from its late
 arrival and ``-min`` delays from its early one. The views hold the mean
@@ -139,7 +139,7 @@ the built tree, so the clock-to-output and the setup and hold arcs include
 the tree's latency, and each clock pin carries the tree's insertion delay.
 They are written from constraints without ``set_driving_cell``, because a
 driving cell on the clock port is counted into every arc. Path exceptions
-with ``-to`` or ``-through`` stay out of the models. In our constraints
+with ``-to`` or ``-through`` stay out of the models. In the block's constraints
 these are the bounds on the ``ring_clk`` crossings into the core.
 
 The target ends by reading every view back, and fails if any check fails.

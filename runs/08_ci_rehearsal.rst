@@ -1,7 +1,7 @@
 CI rehearsal after the release
 ==============================
 
-We rehearsed CI on commit ``c1f12ac`` from a clean clone, with an empty
+CI was rehearsed on commit ``c1f12ac`` from a clean clone, with an empty
 home folder and only the system paths, so that the system Python (3.13)
 ran the checks. Two faults showed.
 
@@ -28,7 +28,7 @@ and every block carried wrong sequence numbers. The Yosys logs of the two
 reads are the same line for line up to the second clean-up pass, which
 removed 73 cells in the failing run and 69 in the good one. That pass
 runs on several threads in this Yosys, and the inputs were the same, so
-we take the cause to be a race in it. It is inferred, not shown: 26 more
+the cause is taken to be a race in it. It is inferred, not shown: 26 more
 whole reads and 240 runs of the clean-up pass alone on the saved input
 (12 at a time, also with 64 threads each) all kept the 79 write ports,
 and the same check passed when it was run again on the same clone.

@@ -2,8 +2,8 @@ Release 1.1: vertex merging off, as an ECO
 ==========================================
 
 Release 1.1 gives format bit 2 a meaning: with it set, no two records of a
-leaf merge and every valid record is its own canonical slot. We made the
-change the way a block is changed after hand-off. The 1.0 sources, scripts
+leaf merge and every valid record is its own canonical slot. The change is
+made the way a block is changed after hand-off. The 1.0 sources, scripts
 and layout stay as they are (``make final`` still rebuilds the 1.0
 database, byte for byte the release layout's DEF and netlist), the change
 to the RTL, the model and the tests is ``eco/eco1.patch``, applied to a
@@ -19,7 +19,7 @@ from the table reads at stage 6) and keeps the result in its context
 registers until the leaf leaves through one output register,
 ``leaf_q``. The change could go at the merge decisions, but then the bit
 would be needed at both of them and in the context registers' loads in
-between. We put it after the output register instead: with merging off, the leaf's canonical slot
+between. It goes after the output register instead: with merging off, the leaf's canonical slot
 ``s`` reads ``s``. The configuration only changes while the pipeline is
 empty, so the bit is steady whenever a leaf is in the register. In the
 RTL that is one ``always_comb`` in ``tpk_dedup.sv`` and one port wired

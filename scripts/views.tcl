@@ -146,10 +146,10 @@ if {$step eq "layout"} {
   write_verilog -remove_cells $physical [file join $views $design.v]
   write_verilog -include_pwr_gnd [file join $views ${design}_physical.v]
 
-  # We keep the tool's pins but replace its obstructions, which block the
-  # notch and every layer up to M9, by the L on the layers up to the top
-  # signal layer. The supply straps above go into their pins, so that the
-  # cluster can route between them.
+  # The abstract keeps the writer's pins but replaces its obstructions,
+  # which block the notch and every layer up to M9, by the L on the layers
+  # up to the top signal layer. The supply straps above go into their pins,
+  # so that the cluster can route between them.
   set lef [file join $views $design.lef]
   write_abstract_lef -bloat_occupied_layers $lef
   set file [open $lef]
