@@ -36,25 +36,29 @@ database, whose DEF and netlist equal the 1.0 release run's.
 Release run
 -----------
 
-``make signoff SIGNOFF_ARGS=--record`` ran on a clean clone of ``43e5f97``
-beside the locked files, with an empty home folder, the layout on 8
-threads and the sign-off command with ``-j 6``. Its ECO half printed
-**SIGNOFF PASS** for ``lytham_tpk_eco1``, and every check of the
-project's own on the ECO layout passed. Its 1.0 half stopped on a full
-disk and was run again in the same clone, where it printed **SIGNOFF
-PASS** for ``lytham_tpk`` with the lock check passed and all 17 recorded
-figures within 2% of the 1.0 release run's (``runs/09_eco_merge_off.rst``).
+The release run is one ``make signoff`` on a clean clone of ``a4e2b50``
+beside the locked files, with an empty home folder and only the system
+paths, the layout on 8 threads and the sign-off command with ``-j 6``. It
+rebuilt the 1.0 layout and the ECO, and printed **SIGNOFF PASS** for
+``lytham_tpk_eco1`` and for ``lytham_tpk``; the lock and record checks
+passed in both, and every check of the project's own passed on both
+layouts (``runs/09_eco_merge_off.rst``). Its ECO figures equal those of
+the first 1.1 release run on ``43e5f97``, which the table gives, to the
+last recorded digit. That first run's 1.0 half had stopped on a full disk
+and was run again on its own.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
      - 1.0 (release run, ``050819c``)
-     - 1.1 (release run, ``43e5f97``)
+     - 1.1 (first release run, ``43e5f97``; the same on ``a4e2b50``)
    * - Verdict
      - ``SIGNOFF PASS lytham_tpk: 27 passed``
      - ``SIGNOFF PASS lytham_tpk_eco1: 29 passed``; not applicable:
-       antenna, rebuilt, levels, faults, record (figures written)
+       antenna, rebuilt, levels, faults, record (figures written). On
+       ``a4e2b50``: ``30 passed`` (record 17 of 17), and
+       ``SIGNOFF PASS lytham_tpk: 29 passed`` in the same run
    * - Lock check
      - not applicable (no locked files beside the clone)
      - pass, 29 locked files
@@ -139,11 +143,6 @@ views, no metal fill, no LVT power recovery), release 1.1 has these:
 * The proof against the 1.0 RTL with merging on ties the patch's one
   input in a copy of the netlist, because the equivalence checker holds
   only ports.
-* The 1.0 half of the 1.1 release run stopped: the disk filled while its
-  sign-off ran (its crossings, drc and equiv checks ended in errors), and
-  the run was then lost with the shell that started it. The 1.0 sign-off
-  run again in the same clone on the same layout printed ``SIGNOFF PASS
-  lytham_tpk: 29 passed`` (lock passed, record 17 of 17 within 2% of the
-  1.0 release run). Both levels are therefore signed off on ``43e5f97``,
-  but not yet by one uninterrupted ``make signoff``, which needs about
-  40 GB of free disk.
+* ``make views`` is not part of ``make signoff``: the 1.1 views were
+  written and checked in the clone of ``43e5f97``, not again in the clone
+  of the release run on ``a4e2b50``.

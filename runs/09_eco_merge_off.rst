@@ -79,7 +79,7 @@ register. Sign-off's figures on the two layouts:
 
    * - Figure
      - 1.0 (release run, ``050819c``)
-     - 1.1 (release run, ``43e5f97``)
+     - 1.1 (first release run, ``43e5f97``; the same on ``a4e2b50``)
    * - Worst setup slack, func, SS
      - +5.5 ps (``blk_ready`` to the writer's ready register)
      - +5.2 ps (the same path)
@@ -193,6 +193,80 @@ splits folders are unchanged.
 Release run
 -----------
 
+The release run is ``make signoff`` on a clean clone of ``a4e2b50``
+beside the locked files, with an empty home folder and only the system
+paths, the layout on 8 threads and sign-off with ``-j 6``. It ran in one
+piece, from 23:13 to 05:38 UTC, and compared its figures with
+``runs/signoff.csv`` (no ``--record``). The two layouts took 15 minutes, the ECO's
+sign-off 166 minutes and the 1.0 sign-off 173 minutes, against 86 and 93
+in the first release run (its clocks check, which ends last, took
+9,934 s and 10,389 s against 5,139 s and 5,602 s). The final DEF files have these
+SHA-256 sums:
+
+.. code-block:: text
+
+   fd04502795ad6de479a3eb6466b27dfbf4c74d92fd1f1a3bae628156f81c681c  1.0
+   ba72de6964d71c5a3a374c1f33c3450b8e26a497d01fab9fb8aad3e6dfc51975  ECO
+
+The ECO's sign-off ran first:
+
+.. code-block:: text
+
+   PASS  lock         1 of 1 items passed, 0 s
+   PASS  bench        16 of 16 items passed, 637 s
+   PASS  frozen       5 of 5 items passed, 835 s
+   PASS  slack        36 of 36 items passed, 1642 s
+   PASS  mutants      2 of 2 items passed, 5156 s
+   PASS  drc          3 of 3 items passed, 5788 s
+   PASS  clocks       16 of 16 items passed, 9934 s
+   PASS  goals        5 of 5 items passed, 0 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS lytham_tpk_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Every recorded figure equalled the first release run's (setup +5.236 ps,
+hold +6.201 ps, 217.71 mW, 1,378,498 um of wire, 26,247 um² of cells),
+and so did the others: clock slew 28.4 ps, port skew 16.6 ps, IR drop
+1.67% and 1.59%, mutants 93% (28 of 30) and 90% (18 of 20) with the
+survivors 16, 23, 104 and 106, coverage 99.9% of lines and of branches
+(694 of 695), gatesim 24 of 24, and the same power split. The project's
+own checks on the ECO layout all passed: layout report (0 SLVT, LVT 15.3%
+of the logic area, 61.5% of the L), closure report (7,371 hold cells),
+route check (0 router violations, flow slack +5.6 ps and +10.8 ps), the
+proof of the ECO's synthesis against the patched RTL (49 s) and of the
+ECO layout against the 1.0 RTL with merging held on (53 s), scan shift of
+all 16 chains (33,692 flops) and the four-state reset check of the ECO
+netlist.
+
+Then the 1.0 sign-off:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  bench        16 of 16 items passed, 327 s
+   PASS  slack        36 of 36 items passed, 2316 s
+   PASS  mutants      2 of 2 items passed, 5305 s
+   PASS  clocks       16 of 16 items passed, 10389 s
+   PASS  goals        2 of 2 items passed, 0 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS lytham_tpk: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Its recorded figures equalled the 1.0 release run's in ``runs/signoff.csv``
+(setup +5.478 ps at SS, hold +6.202 ps at FF, 217.71 mW, 26,240 um² of
+cells, 1,378,018 um of wire), well inside the record check's 2%; mutants
+93% and 90%, coverage 99.9% of lines (1,664 of 1,666) and branches (692 of
+693). The 1.0 own checks that followed all passed: layout report (0 SLVT,
+LVT 15.3% of the logic area, 61.4% of the L), closure report (7,371 hold
+cells), floorplan check, scan shift of the final netlist and the four-
+state reset checks of the RTL and the final netlist.
+
+The run's own log ends ``make signoff exit 0``. Its ECO views were not
+written again: ``make views`` is not part of ``make signoff``, and the
+views in this record come from the clone of ``43e5f97`` below, whose ECO
+layout gave the same recorded figures.
+
+First release run, on 43e5f97
+-----------------------------
+
 ``make signoff SIGNOFF_ARGS=--record`` ran on a clean clone of
 ``43e5f97`` beside the locked files, with an empty home folder, the
 layout on 8 threads and sign-off with ``-j 6``. The 1.0 layout came out
@@ -221,7 +295,7 @@ check of the ECO netlist.
 The 1.0 half of that run did not finish. The disk filled while its
 sign-off ran, so its crossings, drc and equiv checks ended in errors (an
 ABC run left no answer), and the run was then lost with the shell that
-had started it. We freed the space and ran the 1.0 half again in the same
+had started it. Once space was freed, the 1.0 half ran again in the same
 clone: ``signoff run signoff/lytham_tpk.toml -j 6`` and then the 1.0 own
 checks, as the second half of ``make signoff`` runs them. Its record
 check compared the 1.0 figures with the 1.0 release run's and found all
@@ -237,9 +311,8 @@ check compared the 1.0 figures with the 1.0 release run's and found all
 
 The 1.0 own checks that followed (layout report, closure report,
 floorplan check, scan shift, four-state reset of the RTL and the final
-netlist) all passed. So both levels passed sign-off and the project's
-checks in the one clone on the same commit, but not in one uninterrupted
-``make signoff``.
+netlist) all passed, but not in one uninterrupted ``make signoff``; the
+run on ``a4e2b50`` above is that run.
 
 A note on power: run record 06 said the macros counted "by their stated 3
 and 5 mW". That was wrong. The power check takes the macros' power from

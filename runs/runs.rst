@@ -113,6 +113,16 @@ router's count of overflowed edges before its repair.
      - 0
      - 143,298 (the patched RTL; the layout is 1.0's netlist and 76 cells)
      - 26,247
+   * - ``09_eco_merge_off``, second release run (one ``make signoff`` on a4e2b50, both levels)
+     - b134541 with ``eco/eco1.patch``
+     - 1.0 and the ECO, sign-off of both
+     - +5.2 (ECO), +5.5 (1.0)
+     - 0
+     - +6.2 (ECO), +6.2 (1.0)
+     - incremental, 146 nets
+     - 0
+     - 143,298 (ECO), 143,578 (1.0)
+     - 26,247 (ECO), 26,240 (1.0)
 
 Records: ``01_first_synthesis.rst`` (cell count per unit and the lane
 count), ``02_first_placement.rst``, ``03_placed_timing.rst``, ``04_placement_repair.rst``,
@@ -122,4 +132,5 @@ the release run), ``08_ci_rehearsal.rst`` (a failed mutant check from
 a threaded RTL read), ``09_eco_merge_off.rst`` (release 1.1, format bit
 2 as an ECO), ``vt_report.rst``. The sign-off command's recorded figures
 are in ``signoff.csv``: ``lytham_tpk`` from the 1.0 release run and
-``lytham_tpk_eco1`` from the 1.1 release run.
+``lytham_tpk_eco1`` from the first 1.1 release run; the second one
+compared its figures with them.

@@ -23,9 +23,11 @@ canonical slot. It is an ECO on the routed 1.0 database, which `make
 final` still rebuilds unchanged: the RTL, model and test changes are a
 patch (`eco/eco1.patch`) that `make eco-source` applies to a copy, and
 `make eco` adds 76 cells to the 1.0 layout and routes 146 nets again.
-Its release run, `make signoff` on a clean checkout of `43e5f97` beside
-the locked files, ended **SIGNOFF PASS** for `lytham_tpk_eco1` with the
-same limits, the frozen check and the ECO's own goals
+Its release run, one uninterrupted `make signoff` on a clean checkout of
+`a4e2b50` beside the locked files, ended **SIGNOFF PASS** for
+`lytham_tpk_eco1` (same limits, frozen check and the ECO's own goals) and
+for `lytham_tpk`, with the lock and record checks passed for both and
+every check of the project's own passed on both layouts
 ([release notes](doc/release_1.1.rst), `runs/09_eco_merge_off.rst`,
 [picture of the added cells](doc/images/eco1.png)). The items that are
 still open are listed under [Open items](#open-items).
@@ -40,10 +42,12 @@ x = 174.528 um and y = 159.84 um, an L of 69,021 um², of which
 ## Targets and results
 
 The 1.0 column is from the 1.0 release run on `050819c` and the 1.1
-column from the 1.1 release run on `43e5f97` (both with 8 threads for the
-layout and sign-off with `-j 6 --record`), unless the row names another
-run. `runs/07_closure.rst` and `runs/09_eco_merge_off.rst` have the
-verdict lines, and `runs/signoff.csv` the recorded figures of both. The
+column from the first 1.1 release run on `43e5f97` (both with 8 threads
+for the layout and sign-off with `-j 6 --record`), unless the row names
+another run. The second 1.1 release run, on `a4e2b50` without
+`--record`, gave the same recorded figures as those runs for both levels,
+to the last recorded digit. `runs/07_closure.rst` and
+`runs/09_eco_merge_off.rst` have the verdict lines, and `runs/signoff.csv` the recorded figures of both. The
 same inputs give the same layout on 6 and on 8 threads, and CI rebuilds
 both layouts the same way.
 
@@ -116,10 +120,12 @@ report (Vt, utilization, clock tree, macro arrivals), the closure report
 (hold cells by class, macro clock lead, setup path classes), the
 floorplan check, the scan shift of the final netlist and the four-state
 reset checks of the RTL and the final netlist. It fails if any of them
-fails. Each sign-off run takes about 90 to 100 minutes (layout on 8
-threads, sign-off with `-j 6`) on this machine, and a run folder needs
-about 20 GB of disk. `make views` then writes the hand-off views of both
-layouts from the same databases and the sign-off runs' parasitics, checks
+fails. With the layout on 8 threads and sign-off with `-j 6`, each
+sign-off run took 86 to 100 minutes in the first release runs and 166
+(ECO) and 173 (1.0) minutes in the release run on `a4e2b50`, whose
+whole `make signoff` took 6 hours 25 minutes. A run folder needs about
+20 GB of disk, and the whole run about 40 GB. `make views` then writes
+the hand-off views of both layouts from the same databases and the sign-off runs' parasitics, checks
 them, and compares the ECO's abstract with 1.0's.
 
 Other targets: `make synth`, `make place`, `make cts`, `make route`,
@@ -211,11 +217,10 @@ already the flat timing of the whole block.
 - **Release 1.1 cases**: five 1.0 case folders had format bit 2 set in
   their configuration tags, so in the patched cases their tags have bit 2
   at 0 and their format bytes differ from 1.0's.
-- The 1.0 half of the 1.1 release run stopped: the disk filled while its
-  sign-off ran (its crossings, drc and equiv checks ended in errors), and
-  the run was then lost with the shell that started it. The 1.0 sign-off
-  run again in the same clone on the same layout printed `SIGNOFF PASS
-  lytham_tpk: 29 passed` (lock passed, record 17 of 17 within 2% of the
-  1.0 release run). Both levels are therefore signed off on `43e5f97`,
-  but not yet by one uninterrupted `make signoff`, which needs about
-  40 GB of free disk.
+- **Release 1.1 views**: `make views` is not part of `make signoff`. The
+  views of both layouts were written and checked in the clone of the
+  first 1.1 release run (`43e5f97`), not again in the clone of
+  `a4e2b50`; the ECO layout's sign-off figures are the same in both runs.
+- The first 1.1 release run (`43e5f97`) stopped in its 1.0 half on a full
+  disk; its 1.0 sign-off was run again in the same clone and passed. The
+  second release run on `a4e2b50` ran both levels in one `make signoff`.
