@@ -21,7 +21,7 @@ if {$sdc_mode ni {func shift layout}} {
 if {$sdc_mode eq "shift"} {
   set core_period 10000
 } else {
-  set core_period 909
+  set core_period 833
 }
 create_clock -name core_clk -period $core_period [get_ports core_clk]
 set_clock_uncertainty -setup 27 [get_clocks core_clk]
@@ -108,7 +108,7 @@ if {$sdc_mode eq "layout"} {
 }
 
 # crossings and reset pins, each bounded by one function period of the core
-set crossing_bound 909
+set crossing_bound 833
 
 # The ring's commit toggle enters the core through a two-flop synchronizer.
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks ring_clk] -to [get_pins {u_cfg.u_toggle_sync.stage1_q*/D}]

@@ -28,6 +28,7 @@ CAUSE_NO_TRIANGLE = 1 << 6
 # format byte
 FORMAT_NO_STRIPS = 1 << 0
 FORMAT_WIDEST = 1 << 1
+FORMAT_NO_MERGE = 1 << 2
 
 FLOAT_MAX = Fraction((1 << 24) - 1) * 2**104
 FLOAT_MIN_NORMAL = Fraction(1, 2**126)
@@ -59,6 +60,10 @@ class Config:
     @property
     def widest(self):
         return bool(self.format & FORMAT_WIDEST)
+
+    @property
+    def merging(self):
+        return not self.format & FORMAT_NO_MERGE
 
 
 RESET_CONFIG = Config()
@@ -339,7 +344,7 @@ def hash_signature(code, seed):
     return hash_word(code, seed) >> 12
 
 
-def dedup(codes, seed):
+def dedup(codes, seed, merging=True):
     """Canonical slot of each record and what happened to it, from {slot: code}."""
     table = {}
     canonical = {}
@@ -363,6 +368,11 @@ def dedup(codes, seed):
         else:
             events[slot] = "merge"
             canonical[slot] = stored_slot
+
+    # With merging off the table still runs and only its answer is dropped,
+    # so the events are the same either way.
+    if not merging:
+        canonical = {slot: slot for slot in codes}
     return canonical, events
 
 
@@ -586,7 +596,7 @@ def pack_leaf(leaf, config):
         return Packed([error_block(leaf.leaf_id, config, causes)], causes)
 
     codes = {record.slot: vertex_code(record, leaf) for record in leaf.records}
-    canonical, events = dedup(codes, config.seed)
+    canonical, events = dedup(codes, config.seed, config.merging)
 
     # Triangles by canonical slot, then strip order
     triangles = []

@@ -180,6 +180,7 @@ module lytham_tpk
     .rst        (rst_dedup_q),
     .test_en    (scan_en),
     .seed       (cfg.seed),
+    .merge_off  (cfg.format[2]),
     .busy       (dedup_busy),
     .lane_valid (&lane_out_valid),
     .lane_ready (lane_out_ready),

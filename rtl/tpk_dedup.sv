@@ -12,6 +12,7 @@ module tpk_dedup
   input  logic            rst,
   input  logic            test_en,
   input  logic [31:0]     seed,
+  input  logic            merge_off,
   output logic            busy,
   input  logic            lane_valid,
   output logic            lane_ready,
@@ -692,7 +693,18 @@ module tpk_dedup
   end
 
   assign leaf_valid = leaf_valid_q;
-  assign leaf = leaf_q;
+
+  // With merging off (format bit 2) every record is its own canonical slot.
+  // The override sits after the output register, since the configuration
+  // only changes while the pipeline is empty.
+  always_comb begin
+    leaf = leaf_q;
+    if (merge_off) begin
+      for (int s = 0; s < 16; s++) begin
+        leaf.canon[s] = 4'(s);
+      end
+    end
+  end
 
   // context count and ready
 

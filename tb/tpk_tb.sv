@@ -44,6 +44,7 @@ module tpk_tb;
   localparam int  STALL_LIMIT    = 4000;
   localparam int  MAX_ERRORS     = 8;
   localparam real CYCLES_PER_LEAF_MAX = 4.0;
+  localparam int  FLIPS          = 24;
 
   // The block writer queues 128 blocks (four 256x128 memories, eight words
   // a block), so while blk_ready is held low the inputs must go on taking
@@ -230,6 +231,8 @@ module tpk_tb;
   bit out_half = 1'b0;
   logic [511:0] out_low;
   int blocks_checked = 0;
+  int last_out_cfg = -1;
+  int merge_turned_off = 0, merge_turned_on = 0;
   bit blk_held = 1'b0;
   logic [511:0] blk_held_data;
   logic blk_held_last;
@@ -473,6 +476,13 @@ module tpk_tb;
       end else begin
         event_floor = found;
         out_cfg = event_cfg[found];
+
+        // format bit 2 changing between one output leaf and the next
+        if (last_out_cfg >= 0 && cfg_mem[last_out_cfg][10] != cfg_mem[out_cfg][10]) begin
+          if (cfg_mem[out_cfg][10]) merge_turned_off++;
+          else merge_turned_on++;
+        end
+        last_out_cfg = out_cfg;
         out_first = case_blk_base[leaf_case[leaf]] + int'(count_mem[count_line(out_cfg, leaf)][23:8]);
         out_count = int'(count_mem[count_line(out_cfg, leaf)][7:0]);
       end
@@ -1027,9 +1037,9 @@ module tpk_tb;
     idle_tail();
   endtask
 
-  task automatic run_workload();
+  task automatic run_steady(output real per_leaf);
     int warm, last;
-    real per_leaf, per_start;
+    real per_start;
     gap_percent = 0;
     ready_percent = 100;
     stall_percent = 0;
@@ -1048,10 +1058,24 @@ module tpk_tb;
     per_start = real'(seq_start[last] - seq_start[warm]) / real'(last - warm);
     $display("tpk_tb: %0.2f cycles per leaf between output leaves %0d and %0d, %0.2f between first vertex beats",
              per_leaf, warm, last, per_start);
+  endtask
+
+  task automatic run_workload();
+    real per_leaf;
+    run_steady(per_leaf);
     $display("FIGURE cycles_per_leaf %0.2f", per_leaf);
     print_cycles();
     if (per_leaf > CYCLES_PER_LEAF_MAX)
       fail($sformatf("%0.2f cycles per leaf, above %0.1f", per_leaf, CYCLES_PER_LEAF_MAX));
+  endtask
+
+  // The same leaves with merging off. The rate is reported and has no
+  // target, and the run prints no FIGURE cycles so that the bench's cycle
+  // figures still come from the workload run alone.
+  task automatic run_nomerge_sustained();
+    real per_leaf;
+    run_steady(per_leaf);
+    $display("FIGURE nomerge_cycles_per_leaf %0.2f", per_leaf);
   endtask
 
   task automatic run_commits();
@@ -1112,6 +1136,55 @@ module tpk_tb;
       if (seq_min_event[s] >= last_event) after_last++;
     if (after_last == 0) fail("no leaf started after the last commit had settled");
     else $display("tpk_tb: %0d leaves started after the last commit settled", after_last);
+  endtask
+
+  // Commits that flip format bit 2 while leaves stream in, landing at a
+  // different cycle within a leaf each time. The case has two
+  // configurations that differ only in that bit, and every leaf of it packs
+  // differently under the two, so a leaf that took the wrong setting shows
+  // in its blocks.
+  task automatic run_flip();
+    int last_event, after_last;
+    if (n_configs != 2 || (cfg_mem[0] ^ cfg_mem[1]) != 48'h400) begin
+      fail($sformatf("case %s needs two configurations that differ only in format bit 2", case_name));
+      finish_run();
+    end
+    gap_percent = 10;
+    gap_max = 3;
+    ready_percent = 85;
+    stall_percent = 1;
+    stall_max = 30;
+    schedule(300);
+    bring_up(1'b1);
+    send_limit = send_total;
+
+    // The bytes go in ahead, so that the commit alone sets where it lands.
+    // A few leaves start between two flips, so every flip is seen at the
+    // output.
+    for (int i = 0; i < FLIPS; i++) begin
+      ring_push_config(cfg_mem[(i + 1) % 2]);
+      ring_idle();
+      wait_started(2 + i % 3);
+      wait_core(i % 11);
+      ring_ops.push_back(OP_COMMIT);
+      ring_idle();
+      $display("tpk_tb: flip %0d to format %02h sampled at core cycle %0d, %s",
+               i, cfg_mem[(i + 1) % 2][15:8], commit_cycle, commit_place);
+    end
+    wait_started(4);
+
+    last_event = n_events - 1;
+    wait_all_out();
+    idle_tail();
+    after_last = 0;
+    for (int s = 0; s < send_total; s++)
+      if (seq_min_event[s] >= last_event) after_last++;
+    if (after_last == 0) fail("no leaf started after the last flip had settled");
+    $display("tpk_tb: merging turned off %0d times and on %0d times between output leaves",
+             merge_turned_off, merge_turned_on);
+    if (merge_turned_off != FLIPS / 2 || merge_turned_on != FLIPS / 2)
+      fail($sformatf("%0d flips of format bit 2 changed it %0d times between output leaves",
+                     FLIPS, merge_turned_off + merge_turned_on));
   endtask
 
   // Switch between configurations of different cases with no leaf offered
@@ -1328,6 +1401,9 @@ module tpk_tb;
       "commits":      case_name = "commits";
       "resets":       case_name = "commits";
       "scan":         case_name = "mixed";
+      "nomerge":      case_name = "nomerge";
+      "nomerge_sustained": case_name = "nomerge_workload";
+      "flip":         case_name = "flip";
       default: begin
         fail($sformatf("unknown test %s", test_name));
         finish_run();
@@ -1378,6 +1454,9 @@ module tpk_tb;
       "commits":      run_commits();
       "resets":       run_resets();
       "scan":         run_scan();
+      "nomerge":      run_plain(15, 75, 1, 1, 1'b0);
+      "nomerge_sustained": run_nomerge_sustained();
+      "flip":         run_flip();
       default: ;
     endcase
     finish_run();

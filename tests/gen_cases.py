@@ -50,7 +50,11 @@ class Case:
 
 
 def tagged(seed, low_bits, tag, depth):
-    """A configuration whose format bits 7:2 carry tag."""
+    """A configuration whose format bits 7:2 carry tag.
+
+    The tag's lowest bit is format bit 2, which turns merging off, so the
+    cases that check merging use even tags.
+    """
     return tpk.Config(seed, (tag & 0x3F) << 2 | low_bits, depth)
 
 
@@ -524,7 +528,7 @@ def seed_word(seed):
 def dedup_case():
     rng = random.Random(0x5703)
     seeds = [0x00000000, 0xC0FFEE42]
-    case = Case("dedup", [tagged(seeds[0], 0, 0x01, 4), tagged(seeds[1], 0, 0x02, 4)])
+    case = Case("dedup", [tagged(seeds[0], 0, 0x0C, 4), tagged(seeds[1], 0, 0x02, 4)])
     leaf_id = 0x0300000
     add = case.leaves.append
 
@@ -623,7 +627,7 @@ def dedup_case():
 
 def malformed_case():
     rng = random.Random(0x5704)
-    case = Case("malformed", [tagged(0x1234ABCD, 0, 0x05, 4), tagged(0x0BADF00D, 3, 0x06, 0)])
+    case = Case("malformed", [tagged(0x1234ABCD, 0, 0x04, 4), tagged(0x0BADF00D, 3, 0x06, 0)])
     leaf_id = 0x0400000
     number = 0
 
@@ -773,8 +777,8 @@ def malformed_case():
 
 def commits_case():
     rng = random.Random(0x5705)
-    case = Case("commits", [tagged(0x00000000, 0, 0x31, 4), tagged(0x9E3779B9, 1, 0x0A, 0),
-                            tagged(0x7F4A7C15, 2, 0x2C, 1), tagged(0xFFFFFFFF, 3, 0x3F, 2)])
+    case = Case("commits", [tagged(0x00000000, 0, 0x30, 4), tagged(0x9E3779B9, 1, 0x0A, 0),
+                            tagged(0x7F4A7C15, 2, 0x2C, 1), tagged(0xFFFFFFFF, 3, 0x3E, 2)])
     for number in range(120):
         leaf_id = 0x0500000 + number
         if number % 4 == 3:
@@ -795,7 +799,7 @@ def commits_case():
 
 def edges_case():
     rng = random.Random(0x5706)
-    case = Case("edges", [tagged(0x00000000, 0, 0x07, 4), tagged(0xA5A5F00F, 3, 0x08, 0)])
+    case = Case("edges", [tagged(0x00000000, 0, 0x0E, 4), tagged(0xA5A5F00F, 3, 0x08, 0)])
     leaf_id = 0x0600000
     number = 0
 
@@ -964,7 +968,7 @@ def case_leaf(case, number):
 
 def mixed_case():
     rng = random.Random(0x5707)
-    case = Case("mixed", [tagged(0x2545F491, 0, 0x15, 4), tagged(0x6A09E667, 1, 0x2A, 1)])
+    case = Case("mixed", [tagged(0x2545F491, 0, 0x14, 4), tagged(0x6A09E667, 1, 0x2A, 1)])
     for number in range(300):
         leaf_id = 0x0700000 + number
         kind = rng.random()
@@ -1009,9 +1013,198 @@ def corrupt(rng, leaf):
         leaf.vertex[0] = (box | QUIET_NAN << 128, data)
 
 
+# Merging off (format bit 2)
+
+def without_format(blocks):
+    return [block & ~(0xFF << 29) for block in blocks]
+
+
+def repeated_codes(packed):
+    """Whether equal codes sit in one vertex beat, and whether in two beats."""
+    same_beat = across = False
+    slots = sorted(packed.codes)
+    for position, first in enumerate(slots):
+        for second in slots[position + 1:]:
+            if packed.codes[first] == packed.codes[second]:
+                if first // 4 == second // 4:
+                    same_beat = True
+                else:
+                    across = True
+    return same_beat, across
+
+
+def wide_pairs_leaf(rng, leaf_id, same_beat):
+    """Eight positions spread over the whole box, each on two records.
+
+    Merged, the leaf has eight vertices and fits in one block. With merging
+    off its sixteen vertices at 17-bit widths overflow one.
+    """
+    positions = [rng.getrandbits(16) | rng.getrandbits(16) << 16 | rng.getrandbits(16) << 32
+                 for _ in range(8)]
+    if same_beat:
+        codes = [positions[index // 2] for index in range(16)]
+    else:
+        codes = positions + positions[::-1]
+    # every record is used, and each triangle names both copies of some position
+    triangles = [(index, 15 - index, (index + 5) % 16) for index in range(8)]
+    triangles += [(index + 8, index, (index + 3) % 16) for index in range(4)]
+    return codes_leaf(leaf_id, codes, triangles)
+
+
+def nomerge_case():
+    rng = random.Random(0x5708)
+    configs = []
+    for tag, seed, low_bits, depth in [(0x18, 0x00000000, 0, 4), (0x1A, 0xC0FFEE42, 1, 1),
+                                        (0x1C, 0x5BD1E995, 2, 0)]:
+        configs.append(tagged(seed, low_bits, tag, depth))
+        configs.append(tagged(seed, low_bits, tag | 1, depth))
+    case = Case("nomerge", configs)
+    leaf_id = 0x0800000
+    add = case.leaves.append
+
+    def pool(count):
+        return [rng.getrandbits(48) & 0x0FFF0FFF0FFF for _ in range(count)]
+
+    # repeats in one beat, across beats, and both
+    base = pool(16)
+    for slots in [(0, 1), (0, 1, 3), (4, 5, 6, 7), (1, 6), (1, 6, 11, 15), (2, 3, 9, 14)]:
+        codes = list(base)
+        for slot in slots[1:]:
+            codes[slot] = codes[slots[0]]
+        add(codes_leaf(leaf_id + len(case.leaves), codes))
+    codes = pool(4) * 4
+    add(codes_leaf(leaf_id + len(case.leaves), codes))
+    add(codes_leaf(leaf_id + len(case.leaves), codes[::-1]))
+
+    # one position on every record, and triangles that are degenerate only when merged
+    anchor = pool(1)[0]
+    add(codes_leaf(leaf_id + len(case.leaves), [anchor] * 16))
+    add(codes_leaf(leaf_id + len(case.leaves), [anchor] * 16,
+                   [(index, (index + 1) % 16, (index + 2) % 16) for index in range(0, 16, 2)]))
+    twins = pool(5)
+    twins.insert(2, twins[1])
+    add(codes_leaf(leaf_id + len(case.leaves), twins,
+                   [(0, 1, 2), (1, 2, 3), (2, 3, 4), (1, 3, 5), (0, 2, 5), (4, 5, 1)]))
+
+    # leaves that split only because nothing merged
+    for number in range(8):
+        add(wide_pairs_leaf(rng, leaf_id + len(case.leaves), number % 2 == 0))
+
+    # a repeated id takes the lower slot whether or not the positions are equal
+    fan = pool(5)
+    for duplicate in (fan[0], pool(1)[0]):
+        records = [code_point(fan[0]) + (0x42,), code_point(fan[1]) + (0x43,),
+                   code_point(duplicate) + (0x42,), code_point(fan[2]) + (0x44,),
+                   code_point(fan[1]) + (0x45,)]
+        add(build_leaf(leaf_id + len(case.leaves), UNIT_MIN, UNIT_RECIPROCAL, records,
+                       [(0x42, 0x43, 0x44, 1), (0x44, 0x45, 0x42, 2)]))
+
+    # invalid slots with junk between the repeats
+    codes = pool(6)
+    records = [code_point(codes[index % 6]) + (index + 1,) for index in range(12)]
+    for slot in (1, 4, 10):
+        records.insert(slot, None)
+    triangles = [(index + 1, (index + 6) % 12 + 1, (index + 3) % 12 + 1, index & 7) for index in range(12)]
+    add(build_leaf(leaf_id + len(case.leaves), UNIT_MIN, UNIT_RECIPROCAL, records, triangles, rng=rng))
+
+    # collisions, where nothing merges either way
+    for seed in (0x00000000, 0xC0FFEE42):
+        first = tpk.hash_preimage(0, seed)
+        second = tpk.hash_preimage(0x801, seed)
+        add(codes_leaf(leaf_id + len(case.leaves), [first, second, second, first] + pool(4)))
+
+    # spread leaves that split either way, or only without merging
+    for number in range(8):
+        add(spread_leaf(rng, leaf_id + len(case.leaves), 12, duplicates=1 + number % 2))
+
+    # leaves that crowd one bank under the first seed
+    for bank in range(4):
+        add(crowded_leaf(rng, leaf_id + len(case.leaves), configs[0].seed, 2 * bank, [4]))
+
+    # mesh patches, random pools and some malformed leaves
+    for number in range(64):
+        kind = number % 8
+        if kind < 4:
+            leaf = patch_leaf(rng, leaf_id + len(case.leaves), columns=rng.randrange(4, 8),
+                              duplicates=rng.randrange(1, 5), junk=kind == 3)
+        elif kind < 7:
+            leaf = dedup_leaf(rng, leaf_id + len(case.leaves), pool_size=rng.randrange(3, 10),
+                              record_count=rng.randrange(6, 17), triangle_count=rng.randrange(4, 13))
+        else:
+            leaf = patch_leaf(rng, leaf_id + len(case.leaves), columns=rng.randrange(3, 6),
+                              duplicates=2)
+            corrupt(rng, leaf)
+        add(leaf)
+
+    def coverage(results):
+        for number in range(0, len(case.configs), 2):
+            merged, unmerged = results[number], results[number + 1]
+            config = case.configs[number + 1]
+            require(all(p.canonical == {s: s for s in p.codes} for p in unmerged),
+                    f"a slot merged under {config}")
+            require(any(e == "merge" for p in unmerged for e in p.events.values()),
+                    f"the table found no repeat under {config}")
+            differ = sum(without_format(one.blocks) != without_format(two.blocks)
+                         for one, two in zip(merged, unmerged))
+            require(differ >= len(case.leaves) // 2, f"only {differ} leaves change under {config}")
+            split_only = sum(len(one.blocks) == 1 and len(two.blocks) > 1
+                             for one, two in zip(merged, unmerged))
+            require(split_only >= 4, f"{split_only} leaves split only without merging under {config}")
+        shapes = [repeated_codes(p) for p in results[0]]
+        require(any(same for same, _ in shapes) and any(across for _, across in shapes),
+                "repeats miss a beat shape")
+        require(sum(bool(p.causes) for p in results[0]) >= 4, "too few malformed leaves")
+    case.checks.append(coverage)
+    return case
+
+
+def nomerge_workload_case():
+    case = Case("nomerge_workload", [tpk.Config(0, tpk.FORMAT_NO_MERGE, 4)], workload_case().leaves)
+
+    def steady(results):
+        unmerged = results[0]
+        merged = [tpk.pack_leaf(case_leaf(case, number), tpk.RESET_CONFIG)
+                  for number in range(len(case.leaves))]
+        require(not any(p.causes for p in unmerged), "a malformed leaf")
+        differ = sum(without_format(one.blocks) != without_format(two.blocks)
+                     for one, two in zip(merged, unmerged))
+        require(differ >= len(case.leaves) // 2, f"only {differ} leaves change without merging")
+    case.checks.append(steady)
+    return case
+
+
+def flip_case():
+    rng = random.Random(0x5709)
+    case = Case("flip", [tagged(0x2545F491, 0, 0x24, 2), tagged(0x2545F491, 0, 0x25, 2)])
+    merged, unmerged = case.configs
+    leaf_id = 0x0900000
+    while len(case.leaves) < 120:
+        number = len(case.leaves)
+        if number % 4 == 3:
+            beats = dedup_leaf(rng, leaf_id + number, pool_size=rng.randrange(3, 10),
+                               record_count=rng.randrange(6, 17), triangle_count=rng.randrange(4, 13))
+        elif number % 4 == 1:
+            beats = spread_leaf(rng, leaf_id + number, 12, duplicates=rng.choice([1, 1, 1, 2]))
+        else:
+            beats = patch_leaf(rng, leaf_id + number, columns=rng.randrange(3, 8),
+                               duplicates=rng.randrange(2, 5))
+        # keep only leaves whose blocks show which setting packed them
+        leaf = tpk.assemble_leaves(beats.vertex, beats.triangle)[0]
+        if without_format(tpk.pack_leaf(leaf, merged).blocks) \
+                != without_format(tpk.pack_leaf(leaf, unmerged).blocks):
+            case.leaves.append(beats)
+
+    def coverage(results):
+        for config, packed_list in zip(case.configs, results):
+            require(sum(bool(p.splits) for p in packed_list) >= 10, f"too few splits under {config}")
+    case.checks.append(coverage)
+    return case
+
+
 # Writing
 
-CASES = [workload_case, splits_case, dedup_case, malformed_case, commits_case, edges_case, mixed_case]
+CASES = [workload_case, splits_case, dedup_case, malformed_case, commits_case, edges_case, mixed_case,
+         nomerge_case, nomerge_workload_case, flip_case]
 
 
 @dataclass

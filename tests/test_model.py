@@ -12,7 +12,8 @@ sys.path.insert(0, str(ROOT / "model"))
 
 import tpk_model as tpk  # noqa: E402
 
-CASE_NAMES = ["workload", "splits", "dedup", "malformed", "commits", "edges", "mixed"]
+CASE_NAMES = ["workload", "splits", "dedup", "malformed", "commits", "edges", "mixed",
+              "nomerge", "nomerge_workload", "flip"]
 UNIT_MIN = (0, 0, 0)
 UNIT_RECIPROCAL = (0x3F800000,) * 3
 
@@ -347,6 +348,95 @@ def test_missing_triangle_is_caught():
     blocks = tpk.pack_leaf(leaf, tpk.RESET_CONFIG).blocks
     with pytest.raises(tpk.Mismatch):
         tpk.check_leaf(leaf, tpk.RESET_CONFIG, blocks[1:])
+
+
+# Merging off
+
+MERGED = tpk.Config(0, 0x00, 4)
+UNMERGED = tpk.Config(0, tpk.FORMAT_NO_MERGE, 4)
+
+
+def repeats_leaf():
+    # slots 0, 1 and 3 share a position in beat 0, slots 2, 6 and 9 across beats
+    positions = [(10, 20, 30), (10, 20, 30), (50, 1, 7), (10, 20, 30),
+                 (3, 3, 3), (90, 4, 12), (50, 1, 7), (7, 70, 5),
+                 (44, 2, 8), (50, 1, 7)]
+    triangles = [(1, 3, 5, 0), (2, 5, 6, 1), (4, 7, 8, 2), (3, 9, 10, 3), (6, 10, 2, 4)]
+    return one_leaf(integer_records(positions), triangles)
+
+
+def test_repeats_merge_only_with_bit_2_clear():
+    leaf = repeats_leaf()
+    merged = tpk.pack_leaf(leaf, MERGED)
+    unmerged = tpk.pack_leaf(leaf, UNMERGED)
+    assert merged.canonical == {0: 0, 1: 0, 2: 2, 3: 0, 4: 4, 5: 5, 6: 2, 7: 7, 8: 8, 9: 2}
+    assert unmerged.canonical == {slot: slot for slot in range(10)}
+    # the table runs alike, so only the answer differs
+    assert unmerged.events == merged.events
+    assert list(merged.events.values()).count("merge") == 4
+
+    merged_block = tpk.decode_block(merged.blocks[0])
+    unmerged_block = tpk.decode_block(unmerged.blocks[0])
+    assert len(merged_block.vertices) == 6
+    assert len(unmerged_block.vertices) == 10
+    assert sorted(merged_block.vertices) == sorted(set(unmerged_block.vertices))
+    assert merged_block.format == 0x00 and unmerged_block.format == 0x04
+    tpk.check_leaf(leaf, MERGED, merged.blocks)
+    tpk.check_leaf(leaf, UNMERGED, unmerged.blocks)
+
+
+def test_twins_are_a_proper_triangle_without_merging():
+    # (1, 2, 3) has two records at one position: degenerate when merged
+    positions = [(0, 0, 0), (5, 5, 5), (5, 5, 5), (9, 1, 4), (2, 8, 6)]
+    leaf = one_leaf(integer_records(positions), [(1, 2, 3, 0), (2, 3, 4, 0), (3, 4, 5, 0)])
+    merged = tpk.pack_leaf(leaf, MERGED)
+    unmerged = tpk.pack_leaf(leaf, UNMERGED)
+    assert [r.triangle.slots for r in merged.plans[0].records] == [(0, 1, 1), (1, 1, 3), (1, 3, 4)]
+    assert [r.continues for r in merged.plans[0].records] == [False, False, True]
+    assert [r.triangle.slots for r in unmerged.plans[0].records] == [(0, 1, 2), (1, 2, 3), (2, 3, 4)]
+    assert [r.continues for r in unmerged.plans[0].records] == [False, True, True]
+    tpk.check_leaf(leaf, MERGED, merged.blocks)
+    tpk.check_leaf(leaf, UNMERGED, unmerged.blocks)
+
+
+def test_split_only_without_merging():
+    rng = random.Random(11)
+    positions = [(rng.randrange(65536), rng.randrange(65536), rng.randrange(65536)) for _ in range(8)]
+    positions = [positions[index // 2] for index in range(16)]
+    triangles = [(i + 1, 16 - i, (i + 5) % 16 + 1, 0) for i in range(8)]
+    triangles += [(i + 9, i + 1, (i + 3) % 16 + 1, 0) for i in range(4)]
+    leaf = one_leaf(integer_records(positions), triangles)
+    merged = tpk.pack_leaf(leaf, MERGED)
+    unmerged = tpk.pack_leaf(leaf, UNMERGED)
+    assert len(merged.blocks) == 1 and not merged.splits
+    assert len(merged.plans[0].vertices) == 8
+    assert len(unmerged.blocks) >= 2 and unmerged.splits
+    assert unmerged.splits[0].size > tpk.BLOCK_BITS
+    tpk.check_leaf(leaf, MERGED, merged.blocks)
+    tpk.check_leaf(leaf, UNMERGED, unmerged.blocks)
+
+
+def test_repeated_id_takes_the_lower_slot_without_merging():
+    records = integer_records(FAN)
+    records[3] = records[3][:3] + (2,)
+    leaf = one_leaf(records, [(1, 2, 3, 0), (2, 5, 1, 0)])
+    packed = tpk.pack_leaf(leaf, UNMERGED)
+    assert leaf.slot_of(2) == 1
+    assert packed.plans[0].vertices == [0, 1, 2, 4]
+    tpk.check_leaf(leaf, UNMERGED, packed.blocks)
+
+
+@pytest.mark.parametrize("high_bits", [0x08, 0x50, 0xF8])
+def test_bits_7_to_3_are_carried_only(high_bits):
+    leaf = repeats_leaf()
+    for low_bits in (0x00, 0x01, 0x02, 0x04, 0x07):
+        plain = tpk.Config(0x1234, low_bits, 4)
+        tagged = tpk.Config(0x1234, high_bits | low_bits, 4)
+        plain_blocks = tpk.pack_leaf(leaf, plain).blocks
+        tagged_blocks = tpk.pack_leaf(leaf, tagged).blocks
+        assert [b ^ (high_bits << 29) for b in plain_blocks] == tagged_blocks
+        assert tpk.decode_block(tagged_blocks[0]).format == high_bits | low_bits
+        tpk.check_leaf(leaf, tagged, tagged_blocks)
 
 
 # Committed cases

@@ -1,46 +1,27 @@
-include = "signoff/lytham_tpk.limits.toml"
-design = "build/eco1/design.json"
+include = "signoff/lytham_tpk_1200.limits.toml"
+design = "design.json"
 patience = 3
 
-# Release 1.1: the patched copy of the sources, and the layout of the
-# functional ECO on the routed 1.0 database
+# the flow's output folder; -D out=FOLDER judges another build
 [vars]
-out = "build/eco1"
+out = "build/lytham_tpk"
 
 [files]
 synth = "$out/synth/lytham_tpk.v"
 def = "$out/final/lytham_tpk.def"
 gds = "$out/final/lytham_tpk.gds"
 
-[frozen]
-start = "build/lytham_tpk/final/lytham_tpk.def"
-keep = ["pins", "pin_order", "outline", "placement", "clock_tree"]
-
-# the ECO's own targets
-[[goal]]
-figure = "cells_added"
-max = 100
-
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "nets_rerouted"
-max = 1000
-
-# The bench keeps 1.0's twelve runs, which is as many as the sign-off
-# command takes in one bench. The runs of format bit 2 are a second bench
-# of the same top: the patched testbench with its own plusargs.
+# The sign-off bench takes twelve runs, so the four runs of format bit 2
+# (vertex merging off) stand as a second bench of the same top.
 [[extra_bench]]
 top = "tpk_tb"
-files = ["build/eco1/src/tb/tpk_tb.sv"]
+files = ["tb/tpk_tb.sv"]
 timescale = "1ns/1ps"
 plusargs = [
-  "+test=nomerge +case_dir=build/eco1/src/tests/cases",
-  "+test=nomerge_sustained +case_dir=build/eco1/src/tests/cases",
-  "+test=flip +case_dir=build/eco1/src/tests/cases",
-  "+test=flip +seed=2 +case_dir=build/eco1/src/tests/cases",
+  "+test=nomerge",
+  "+test=nomerge_sustained",
+  "+test=flip",
+  "+test=flip +seed=2",
 ]
 
 [[mode]]

@@ -1,4 +1,5 @@
-# Lytham-TPK: the specification's targets for the level lytham_tpk
+# Lytham-TPK 1.2 GHz speed grade: the specification's targets for the level lytham_tpk_1200,
+# the same as lytham_tpk's but for the core clock in function
 kind = "block"
 kit = "asap7"
 cells = 164000                 # ceiling: twice the planned 82,000 placed instances
@@ -8,11 +9,11 @@ ir_drop_pct = 3.0              # static drop per rail
 
 [timing]
 
-# core clock: 1.1 GHz in function, 100 MHz in scan shift
+# core clock: 1.2 GHz in function, 100 MHz in scan shift
 [[timing.clock]]
 name = "core_clk"
 modes = ["func"]
-period_ns = 0.909
+period_ns = 0.833
 uncertainty_ns = [0.008, 0.027]
 
 [[timing.clock]]
@@ -80,8 +81,9 @@ top_supply_layer = "M9"        # M8 and M9 carry power
 figure = "bench_cycles_per_leaf"
 max = 4.0
 
-# outline at RTL freeze: the L's bounding box at which the frozen netlist's
-# routed logic and tap cells (26,694 um2) fill 62% of the L after macros and halos
+# the outline of release 1.0 (a drop-in for the chip's floorplan): the L's
+# bounding box at which 1.0's routed logic and tap cells filled 62% of the L
+# after macros and halos
 [[goal]]
 figure = "die_area_um2"
 max = 84300

@@ -1,118 +1,0 @@
-include = "signoff/lytham_tpk.limits.toml"
-design = "design.json"
-patience = 3
-
-# the flow's output folder; -D out=FOLDER judges another build
-[vars]
-out = "build/lytham_tpk"
-
-[files]
-synth = "$out/synth/lytham_tpk.v"
-def = "$out/final/lytham_tpk.def"
-gds = "$out/final/lytham_tpk.gds"
-
-[[mode]]
-name = "func"
-sdc = ["constraints/lytham_tpk.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/lytham_tpk.sdc"]
-
-[[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan chains are stitched in the layout"
-
-[[macro]]
-name = "fakeram_256x64"
-model = ["tb/models/fakeram_256x64.sv"]
-
-[[macro]]
-name = "fakeram_256x128"
-model = ["tb/models/fakeram_256x128.sv"]
-
-# clocks and asynchronous resets: driver only
-[[timing.port]]
-name = "core_clk"
-driver = "BUFx2_ASAP7_75t_R"
-
-[[timing.port]]
-name = "ring_clk"
-driver = "BUFx2_ASAP7_75t_R"
-
-[[timing.port]]
-name = "core_rst_n"
-driver = "BUFx2_ASAP7_75t_R"
-
-[[timing.port]]
-name = "ring_rst_n"
-driver = "BUFx2_ASAP7_75t_R"
-
-# scan ports: 40% of their clock's period in both modes
-[[timing.port]]
-name = "scan_in*"
-input_pct = [0.0, 40.0]
-driver = "BUFx2_ASAP7_75t_R"
-
-[[timing.port]]
-name = "scan_en"
-input_pct = [0.0, 40.0]
-driver = "BUFx2_ASAP7_75t_R"
-
-[[timing.port]]
-name = "scan_out*"
-output_pct = [0.0, 40.0]
-load_ff = 4.0
-
-# the data ports keep their function budgets in shift mode
-[[timing.port]]
-name = "vtx_*"
-modes = ["shift"]
-input_ns = [0.0, 0.410]
-output_ns = [0.0, 0.455]
-driver = "BUFx2_ASAP7_75t_R"
-load_ff = 4.0
-
-[[timing.port]]
-name = "tri_*"
-modes = ["shift"]
-input_ns = [0.0, 0.410]
-output_ns = [0.0, 0.455]
-driver = "BUFx2_ASAP7_75t_R"
-load_ff = 4.0
-
-[[timing.port]]
-name = "blk_*"
-modes = ["shift"]
-input_ns = [0.0, 0.410]
-output_ns = [0.0, 0.455]
-driver = "BUFx2_ASAP7_75t_R"
-load_ff = 4.0
-
-# clock-domain crossings
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_ring.toggle_q"]
-to = ["u_cfg.u_toggle_sync.stage1_q"]
-reason = "commit toggle from ring_clk, two-flop synchronizer in the core"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["ring_rst_q"]
-to = ["u_cfg.u_ring_rst_sync.stage1_q"]
-reason = "the ring's synchronized reset, seen by the core through two flops"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_ring.shadow_q"]
-to = ["u_cfg.copy_q"]
-gated_by = ["u_cfg.u_toggle_sync.stage2_q"]
-reason = "the shadow is held for two ring cycles after each commit and copied only when the synchronized toggle moves"
-
-[[crossing]]
-scheme = "reset"
-from = ["core_rst_n", "ring_rst_n"]
-modes = ["func"]
-reason = "asynchronous reset pins, each taken through a two-flop synchronizer in its own domain"
