@@ -11,9 +11,17 @@ RESULTS = $(TPK_OUT)/orfs/results/asap7/lytham_tpk/base
 PLACED_DEF := $(TPK_OUT)/place/lytham_tpk.def
 FINAL_DEF := $(TPK_OUT)/final/lytham_tpk.def
 
+# sign-off level of the 1.2 GHz speed grade
+LEVEL := lytham_tpk_1200
+LEVEL_CONFIG := signoff/$(LEVEL).toml
+
+# The abstract that chip integration holds: release 1.1's, which every
+# later layout must equal, so that the block stays a drop-in.
+INTEGRATION_LEF := $(PROJECT)/views/lytham_tpk.lef
+
 export FLOW_HOME ?= /opt/orfs/flow
 
-.PHONY: all tech synth outline floorplan place cts route final views check-floorplan early pictures eco-source eco
+.PHONY: all tech synth outline floorplan place cts route final views abstract check-floorplan early pictures
 
 all: place
 
@@ -25,27 +33,18 @@ $(TECH_DIR)/tech.mk: $(PROJECT)/scripts/tech_setup.py
 	python3 $(PROJECT)/scripts/tech_setup.py --out $(TECH_DIR)
 	touch -c $@
 
-# Release 1.1 ECO (format bit 2 turns vertex merging off): a patch to a copy
-# of the 1.0 sources, and a script on the routed 1.0 database
-ECO_OUT := $(BUILD)/eco1
-ECO_PATCH := $(PROJECT)/eco/eco1.patch
-
 include $(PROJECT)/tools/flow.mk
 
 synth: tech $(SYNTH_NETLIST)
 	cat $(SYNTH_DIR)/lytham_tpk.cells
 
-# The outline was set at RTL freeze from the frozen netlist's routed cell
-# area (flow/outline_figures.txt); flow/outline.mk is the committed result.
+# The outline was set at the 1.0 RTL freeze from that netlist's routed cell
+# area (flow/outline_figures.txt); flow/outline.mk is the committed result,
+# and later releases keep it.
 outline:
 	tclsh $(PROJECT)/flow/outline.tcl $(PROJECT)/flow/outline_figures.txt $(OUTLINE)
 
 floorplan: tech orfs-floorplan
-
-eco-source:
-	python3 $(PROJECT)/scripts/eco_source.py --patch $(ECO_PATCH) --out $(ECO_OUT)
-
-eco: eco-layout
 
 place: tech orfs-place
 
@@ -55,9 +54,13 @@ route: tech orfs-route
 
 final: tech orfs-final
 
-# hand-off views for chip integration, from the final databases of 1.0
-# and of the release 1.1 ECO
-views: tech orfs-views eco-views
+# hand-off views for chip integration, from the final database; the
+# abstract must equal the committed one
+views: tech orfs-views
+	python3 scripts/compare_lef.py $(INTEGRATION_LEF) $(TPK_OUT)/views/lytham_tpk.lef
+
+# the abstract alone, which the sign-off run compares with the committed one
+abstract: final orfs-abstract
 
 check-floorplan:
 	TPK_DEF=$(PLACED_DEF) TPK_LEFS="$(TECH_LEFS)" TPK_CONFIG=$(PROJECT)/flow/config.mk TPK_OUTLINE=$(OUTLINE) \
@@ -70,7 +73,7 @@ check-floorplan:
 SIGNOFF := YOSYS_MAX_THREADS=1 signoff
 
 early:
-	$(SIGNOFF) run signoff/lytham_tpk.toml --early $(PLACED_DEF)
+	$(SIGNOFF) run $(LEVEL_CONFIG) --early $(PLACED_DEF) --out $(BUILD)/signoff/early
 
 pictures:
 	mkdir -p $(TPK_OUT)/pictures
@@ -88,11 +91,19 @@ model:
 cases-check:
 	python3 tests/gen_cases.py --check
 
+# Every run of the testbench: the twelve of design.json, and the four of
+# format bit 2 that the sign-off configuration lists as a second bench,
+# since the sign-off command's bench check takes twelve runs at most.
+EXTRA_RUNS = python3 -c 'import sys, tomllib; \
+  print("\0".join(run for bench in tomllib.load(open(sys.argv[1], "rb"))["extra_bench"] for run in bench["plusargs"]), end="")' \
+  $(PROJECT)/$(LEVEL_CONFIG)
+
 bench:
 	bash scripts/run_bench.sh
+	$(EXTRA_RUNS) | BENCH_OUT=$(BUILD)/bench_extra xargs -0 bash scripts/run_bench.sh
 
 bench-signoff:
-	$(SIGNOFF) run signoff/lytham_tpk.toml --only lock,design,bench,mutants -j 8 --out $(BUILD)/signoff/function
+	$(SIGNOFF) run $(LEVEL_CONFIG) --only lock,design,bench,coverage,mutants -j 8 --out $(BUILD)/signoff/function
 
 reset-x:
 	bash tools/reset_x_check.sh
@@ -100,7 +111,7 @@ reset-x:
 coverage:
 	bash scripts/coverage.sh
 
-# router DRC and the flow's own slack at the end, against signoff/pending
+# router DRC and the flow's own slack at the end, against the pending list
 check-route:
 	python3 scripts/check_route.py $(TPK_OUT)/orfs/logs/asap7/lytham_tpk/base
 
@@ -137,86 +148,26 @@ reset-x-netlist:
 	RESET_X_OUT=$(BUILD)/reset_x_netlist bash tools/reset_x_check.sh --netlist $(FINAL_NETLIST)
 
 # The whole sign-off run on a layout rebuilt from the RTL, then the
-# project's own checks and figures, for release 1.1's ECO layout first and
-# then for 1.0's. Every step runs, and the target fails if any failed.
+# project's own checks and figures. Every step runs, and the target fails
+# if any failed.
+SIGNOFF_JOBS ?= 6
+
 .PHONY: signoff closure-report layout-report
-signoff: final eco
+signoff: final abstract
 	status=0; \
-	$(MAKE) eco-signoff || status=1; \
-	$(SIGNOFF) run signoff/lytham_tpk.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/lytham_tpk || status=1; \
-	$(MAKE) layout-report LAYOUT_SPEF=$(BUILD)/signoff/lytham_tpk/parasitics || status=1; \
-	$(MAKE) closure-report LAYOUT_SPEF=$(BUILD)/signoff/lytham_tpk/parasitics || status=1; \
+	$(SIGNOFF) run $(LEVEL_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/$(LEVEL) || status=1; \
+	$(MAKE) layout-report LAYOUT_SPEF=$(BUILD)/signoff/$(LEVEL)/parasitics || status=1; \
+	$(MAKE) closure-report LAYOUT_SPEF=$(BUILD)/signoff/$(LEVEL)/parasitics || status=1; \
 	$(MAKE) check-floorplan || status=1; \
+	$(MAKE) check-route || status=1; \
 	$(MAKE) scan-shift || status=1; \
 	$(MAKE) reset-x || status=1; \
 	$(MAKE) reset-x-netlist || status=1; \
 	exit $$status
 
-# release 1.1: the ECO's sign-off configuration and the project's own
-# checks on the ECO layout
-eco-signoff: eco
-	status=0; \
-	$(SIGNOFF) run signoff/lytham_tpk_eco1.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/lytham_tpk_eco1 || status=1; \
-	$(MAKE) layout-report TPK_OUT=$(ECO_OUT) LAYOUT_SPEF=$(BUILD)/signoff/lytham_tpk_eco1/parasitics || status=1; \
-	$(MAKE) closure-report TPK_OUT=$(ECO_OUT) LAYOUT_SPEF=$(BUILD)/signoff/lytham_tpk_eco1/parasitics || status=1; \
-	$(MAKE) eco-check-route || status=1; \
-	$(MAKE) eco-equivalence || status=1; \
-	$(MAKE) eco-scan-shift || status=1; \
-	$(MAKE) eco-reset-x-netlist || status=1; \
-	exit $$status
-
-# Hand-off views of the ECO layout, from its own sign-off run's parasitics.
-# Its abstract must equal 1.0's, so that chip integration keeps the old one.
-ECO_VIEWS_SPEF ?= $(BUILD)/signoff/lytham_tpk_eco1/parasitics
-eco-views: tech eco-reference-lef
-	$(MAKE) orfs-views TPK_OUT=$(ECO_OUT) VIEWS_SPEF=$(ECO_VIEWS_SPEF)
-	python3 scripts/compare_lef.py $(ECO_OUT)/views_reference/lytham_tpk.lef $(ECO_OUT)/views/lytham_tpk.lef
-
-# the cells that the ECO added and their nets, highlighted on its layout
-eco-pictures:
-	mkdir -p $(ECO_OUT)/pictures
-	TPK_DEF=$(ECO_OUT)/final/lytham_tpk.def TPK_LEFS="$(TECH_LEFS)" TPK_PICTURES=$(ECO_OUT)/pictures TPK_ECO='eco1_*' \
-	  QT_QPA_PLATFORM=offscreen openroad -no_init -exit $(PROJECT)/scripts/pictures.tcl
-
-# the ECO's router violations and its flow slack, against signoff/pending
-eco-check-route:
-	python3 scripts/check_route.py $(ECO_LOGS) --eco \
-	  --drc-report $(ECO_OUT)/orfs/reports/asap7/lytham_tpk/base/eco1_drc.rpt
-
-# The ECO adds no register, so the chains are the 1.0 layout's.
-eco-scan-shift:
-	SCAN_SHIFT_OUT=$(ECO_OUT)/scan_shift bash tools/scan_shift.sh $(ECO_RESULTS)/6_final.v $(SCAN_CHAINS)
-
-eco-reset-x-netlist:
-	RESET_X_OUT=$(ECO_OUT)/reset_x_netlist bash tools/reset_x_check.sh --netlist $(ECO_RESULTS)/6_final.v
-
-# Every run of the patched testbench: 1.0's twelve, and the four of format
-# bit 2 that the ECO's sign-off configuration lists as a second bench,
-# since the sign-off command's bench check takes twelve runs at most.
-ECO_EXTRA_RUNS = python3 -c 'import sys, tomllib; \
-  print("\0".join(run for bench in tomllib.load(open(sys.argv[1], "rb"))["extra_bench"] for run in bench["plusargs"]), end="")' \
-  $(PROJECT)/signoff/lytham_tpk_eco1.toml
-
-# the patched model's self-tests, and its cases against their generator
-eco-model: eco-source
-	cd $(ECO_OUT)/src && python3 -m pytest -q -p no:cacheprovider tests/test_model.py
-	cd $(ECO_OUT)/src && python3 tests/gen_cases.py --check
-
-eco-bench: eco-source
-	DESIGN_JSON=$(ECO_OUT)/design.json BENCH_OUT=$(ECO_OUT)/bench bash scripts/run_bench.sh
-	$(ECO_EXTRA_RUNS) | DESIGN_JSON=$(ECO_OUT)/design.json BENCH_OUT=$(ECO_OUT)/bench_extra xargs -0 bash scripts/run_bench.sh
-
-# the testbench of the patched copy, with the same checks as for 1.0
-eco-bench-signoff: eco-source
-	$(SIGNOFF) run signoff/lytham_tpk_eco1.toml --only lock,design,bench -j 8 --out $(BUILD)/signoff/function_eco1
-
-.PHONY: eco-signoff eco-check-route eco-scan-shift eco-reset-x-netlist eco-bench-signoff eco-bench eco-model eco-views eco-pictures
-
-SIGNOFF_JOBS ?= 6
-
 # the README's test command: what CI runs on every landing
-ci: model cases-check bench-signoff reset-x synth place check-floorplan early final check-route equivalence scan-shift reset-x-netlist \
-  eco-source eco-model eco-bench eco-bench-signoff eco eco-check-route eco-equivalence
+ci: model cases-check bench-signoff reset-x synth place check-floorplan early final check-route equivalence \
+  scan-shift reset-x-netlist
 
 test: ci
 
@@ -225,16 +176,30 @@ test: ci
 equivalence: final
 	bash $(PROJECT)/tools/equivalence.sh $(TPK_OUT)/equivalence $(TECH_DIR) $(SYNTH_DIR) $(RESULTS) $(FLOW_THREADS) $(RTL_FILES)
 
-# The ECO's netlists against the RTL. The ECO's own synthesis is proved
-# against the patched RTL here, and the ECO layout against that synthesis by
-# the sign-off command's equiv check. The ECO layout is proved against the
-# 1.0 RTL with merging held on: the equivalence checker holds only ports, and
-# format bit 2 is a register, so the netlist's copy has the patch's one input
-# (the first repeater of the merge control) tied to 1, which is merging on.
-ECO_MERGE_INPUT := eco1_merge_repeater_0/A
-.PHONY: eco-equivalence
-eco-equivalence: eco-layout eco-synth
-	EQUIV_LAYOUT_DB=$(ECO_RESULTS)/6_final.odb EQUIV_CHECKS=synthesized \
-	  bash $(PROJECT)/tools/equivalence.sh $(ECO_OUT)/equivalence $(TECH_DIR) $(ECO_SYNTH_DIR) $(ECO_RESULTS) $(FLOW_THREADS) $(ECO_RTL_FILES)
-	EQUIV_LAYOUT_DB=$(ECO_RESULTS)/6_final.odb EQUIV_CHECKS=placed EQUIV_TIE=$(ECO_MERGE_INPUT)=1 \
-	  bash $(PROJECT)/tools/equivalence.sh $(ECO_OUT)/equivalence_1_0 $(TECH_DIR) $(SYNTH_DIR) $(RESULTS) $(FLOW_THREADS) $(RTL_FILES)
+# Releases. A release is rebuilt from its own commit in a worktree under
+# build/, with that commit's Makefile and sign-off configuration. Note that
+# the sign-off command's lock check reads the locked files beside the
+# project, which hold the newest release's, so a 1.x rebuild reads them as
+# they stood at its release only where they are laid out that way.
+RELEASE ?= 2.0
+RELEASE_COMMIT_1.0 := 050819c
+RELEASE_COMMIT_1.1 := a4e2b50
+RELEASE_COMMIT_2.0 := HEAD
+RELEASE_TREE := $(BUILD)/release-$(RELEASE)
+RELEASE_TARGET_1.0 := signoff
+RELEASE_TARGET_1.1 := signoff
+RELEASE_TARGET_2.0 := signoff
+
+.PHONY: release integration-abstract
+release:
+	@test -n "$(RELEASE_COMMIT_$(RELEASE))" || { echo "release: no release $(RELEASE) (1.0, 1.1 or 2.0)" >&2; exit 1; }
+	test -d $(RELEASE_TREE) || git -C $(PROJECT) worktree add --detach $(RELEASE_TREE) $(RELEASE_COMMIT_$(RELEASE))
+	$(MAKE) -C $(RELEASE_TREE) BUILD=$(RELEASE_TREE)/build $(RELEASE_TARGET_$(RELEASE))
+
+# The committed integration abstract, written from release 1.1's routed
+# database (the ECO layout of a 1.1 rebuild) by the views' layout step.
+RELEASE_1.1_DB := $(BUILD)/release-1.1/build/eco1/orfs/results/asap7/lytham_tpk/base/6_final.odb
+integration-abstract:
+	@test -f $(RELEASE_1.1_DB) || { echo "integration-abstract: no $(RELEASE_1.1_DB); run make release RELEASE=1.1 first" >&2; exit 1; }
+	$(MAKE) orfs-abstract ABSTRACT_DB=$(RELEASE_1.1_DB) ABSTRACT_DIR=$(BUILD)/integration_abstract
+	cp $(BUILD)/integration_abstract/lytham_tpk.lef $(INTEGRATION_LEF)

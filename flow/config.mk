@@ -43,8 +43,7 @@ export MAX_ROUTING_LAYER = M7
 export IO_PLACER_H = M4 M6
 export IO_PLACER_V = M5 M7
 export PRE_IO_PLACEMENT_TCL = $(TPK_ROOT)/flow/pins.tcl
-export PLACE_PINS_ARGS = -min_distance 4 -min_distance_in_tracks \
-  -exclude top:$(TPK_NOTCH_X)-$(TPK_DIE_WIDTH) -exclude right:$(TPK_NOTCH_Y)-$(TPK_DIE_HEIGHT)
+export TPK_ABSTRACT = $(TPK_ROOT)/views/lytham_tpk.lef
 
 # placement
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(TPK_ROOT)/flow/scan_stitch.tcl

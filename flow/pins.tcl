@@ -1,43 +1,79 @@
-# Pin regions by interface; layers come from the placer's options
+# Pins at the places of the integration abstract
 
+# Chip integration holds release 1.1's abstract, so every signal pin goes
+# exactly where that abstract has it, on the same layer and with the same
+# shape. The pin placer then has no pin left to move.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set height [expr {[[$block getDieArea] yMax] / double($dbu)}]
-set notch_x $::env(TPK_NOTCH_X)
-set width $::env(TPK_DIE_WIDTH)
-set middle [expr {$height / 2}]
+set abstract $::env(TPK_ABSTRACT)
+set file [open $abstract]
+set lines [split [read $file] "\n"]
+close $file
 
-proc port_names {patterns} {
-  set names {}
-  foreach pattern $patterns {
-    foreach port [get_ports $pattern] {
-      lappend names [get_name $port]
+set shapes [dict create]
+set pin ""
+set use ""
+set layer ""
+foreach line $lines {
+  set words [split [string trim [string map {";" ""} $line]]]
+  set words [lsearch -all -inline -not -exact $words {}]
+  switch -- [lindex $words 0] {
+    PIN {
+      set pin [lindex $words 1]
+      set use ""
+    }
+    USE {
+      set use [lindex $words 1]
+    }
+    LAYER {
+      set layer [lindex $words 1]
+    }
+    RECT {
+      if {$pin ne "" && $use eq "SIGNAL"} {
+        dict lappend shapes $pin [list $layer {*}[lrange $words 1 4]]
+      }
+    }
+    END {
+      if {[lindex $words 1] eq $pin} {
+        set pin ""
+      }
+    }
+    OBS {
+      break
     }
   }
-  if {![llength $names]} {
-    error "pins: no port matches $patterns"
+}
+
+set placed 0
+foreach term [$block getBTerms] {
+  set name [$term getName]
+  if {[$term getSigType] in {POWER GROUND}} {
+    continue
   }
-  return $names
+  if {![dict exists $shapes $name]} {
+    error "pins: $name has no place in $abstract"
+  }
+  set rects [dict get $shapes $name]
+  if {[llength $rects] != 1} {
+    error "pins: $name has [llength $rects] shapes in $abstract, one expected"
+  }
+  lassign [lindex $rects 0] layer x0 y0 x1 y1
+
+  # The shape is copied to the database unit, because place_pin rounds
+  # odd lengths up by one unit.
+  foreach old [$term getBPins] {
+    odb::dbBPin_destroy $old
+  }
+  set bpin [odb::dbBPin_create $term]
+  set tech_layer [[[ord::get_db] getTech] findLayer $layer]
+  if {$tech_layer eq "NULL"} {
+    error "pins: $name is on $layer, which the technology does not have"
+  }
+  odb::dbBox_create $bpin $tech_layer {*}[lmap value [list $x0 $y0 $x1 $y1] { expr {round($value * $dbu)} }]
+  $bpin setPlacementStatus FIRM
+  incr placed
 }
-
-proc pin_region {patterns edge from to} {
-  set names [port_names $patterns]
-  set_io_pin_constraint -pin_names $names -region [format "%s:%.3f-%.3f" $edge $from $to]
-  puts [format "pins: %4d on %-6s %8.3f to %8.3f (%s)" [llength $names] $edge $from $to $patterns]
+if {$placed != [dict size $shapes]} {
+  error "pins: the design has $placed signal ports and $abstract [dict size $shapes]"
 }
-
-# core clock and reset at the middle of the west edge
-pin_region {core_clk core_rst_n} left [expr {$middle - 3}] [expr {$middle + 3}]
-
-# vertex and triangle streams on the west edge
-pin_region {vtx_*} left 4 [expr {$middle - 6}]
-pin_region {tri_*} left [expr {$middle + 6}] [expr {0.78 * $height}]
-
-# scan towards the top of the west edge
-pin_region {scan_*} left [expr {0.80 * $height}] [expr {$height - 4}]
-
-# block output under the south arm
-pin_region {blk_*} bottom [expr {$notch_x + 4}] [expr {$width - 4}]
-
-# configuration ring through the channel at the west end of the north band
-pin_region {ring_*} top 0.5 7.5
+puts "pins: $placed signal pins placed as in $abstract"

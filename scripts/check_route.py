@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 """Holds the routed design to zero router DRC violations and non-negative
-setup and hold slack, unless signoff/pending lists the miss."""
+setup and hold slack, unless the pending list (tb/pending) names the miss."""
 import argparse
 import json
 import pathlib
@@ -29,7 +29,7 @@ def pending_keys(path):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("logs", type=pathlib.Path, help="the flow's log folder with the stage JSON files")
-    parser.add_argument("--pending", type=pathlib.Path, default=pathlib.Path("signoff/pending"))
+    parser.add_argument("--pending", type=pathlib.Path, default=pathlib.Path("tb/pending"))
     parser.add_argument("--eco", action="store_true",
                         help="a layout changed by ECO: the router's count comes from the final stage")
     parser.add_argument("--drc-report", type=pathlib.Path, action="append", default=[],

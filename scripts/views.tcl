@@ -163,10 +163,15 @@ if {$step eq "layout"} {
       }
     }
   }
-  set result {}
+  # The writer's own header line names it and its version, so it gives way
+  # to ours, and abstracts of equal layouts are equal to the byte.
+  set result [list "# Abstract of lytham_tpk for chip integration, written from the routed database by scripts/views.tcl"]
   set in_obstruction 0
   set pin ""
   foreach line $lines {
+    if {[string match "#*" $line]} {
+      continue
+    }
     if {[regexp {^\s*OBS\s*$} $line]} {
       set in_obstruction 1
       continue

@@ -11,6 +11,12 @@ synth = "$out/synth/lytham_tpk.v"
 def = "$out/final/lytham_tpk.def"
 gds = "$out/final/lytham_tpk.gds"
 
+# The abstract that chip integration holds (release 1.1's): the layout's own
+# must equal it, so that the block stays a drop-in.
+[[rebuilt]]
+committed = "views/lytham_tpk.lef"
+built = "$out/abstract/lytham_tpk.lef"
+
 # The sign-off bench takes twelve runs, so the four runs of format bit 2
 # (vertex merging off) stand as a second bench of the same top.
 [[extra_bench]]
