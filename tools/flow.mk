@@ -54,7 +54,7 @@ define stage_inputs
 2_4_floorplan_pdn.odb: $(PROJECT)/flow/pdn.tcl $(PROJECT)/flow/scan_swap.tcl
 3_1_place_gp_skip_io.odb: $(PROJECT)/flow/scan_stitch.tcl
 3_4_place_resized.odb: $(PROJECT)/flow/place_repair.tcl
-3_2_place_iop.odb: $(PROJECT)/flow/pins.tcl
+3_2_place_iop.odb: $(PROJECT)/flow/pins.tcl $(PROJECT)/views/lytham_tpk.lef
 4_1_cts.odb: $(PROJECT)/flow/cts_pre.tcl $(PROJECT)/flow/cts_post.tcl $(PROJECT)/flow/macro_clock.tcl $(PROJECT)/flow/scan_stitch.tcl $(PROJECT)/flow/port_buffers.tcl
 5_1_grt.odb: $(PROJECT)/flow/grt_pre.tcl $(PROJECT)/flow/macro_clock.tcl
 6_report.log: $(PROJECT)/flow/final_pre.tcl $(PROJECT)/flow/eco.tcl $(PROJECT)/flow/upper_rc.tcl $(PROJECT)/flow/port_buffers.tcl
@@ -161,71 +161,16 @@ views-damage: tech
 
 .PHONY: orfs-views views-damage
 
-# Release 1.1 ECO: synthesis of the patched copy, and the functional ECO on
-# the routed 1.0 database, run as the final-report stage of a flow folder
-# of its own (ECO_OUT) that starts from 1.0's final database
-ECO_SYNTH_DIR := $(ECO_OUT)/synth
-ECO_SYNTH_NETLIST := $(ECO_SYNTH_DIR)/lytham_tpk.v
-ECO_RESULTS := $(ECO_OUT)/orfs/results/asap7/lytham_tpk/base
-ECO_LOGS := $(ECO_OUT)/orfs/logs/asap7/lytham_tpk/base
-ECO_RTL_FILES = $(addprefix $(PROJECT)/,$(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(ECO_OUT)/design.json))
-
-# synthesis runs again only when its inputs' content changed
-eco-synth: tech eco-source
-	mkdir -p $(ECO_SYNTH_DIR)
-	cat $(ECO_RTL_FILES) $(SDC) $(PROJECT)/tools/synth.tcl $(TECH_DIR)/slow.libs $(TECH_DIR)/dont_use.txt \
-	  | md5sum > $(ECO_SYNTH_DIR)/synth.inputs.new
-	if cmp -s $(ECO_SYNTH_DIR)/synth.inputs.new $(ECO_SYNTH_DIR)/synth.inputs && [ -f $(ECO_SYNTH_NETLIST) ]; then \
-	  echo "eco-synth: inputs unchanged"; \
-	else \
-	  rm -rf $(ECO_SYNTH_DIR)/run && mkdir -p $(ECO_SYNTH_DIR)/run && \
-	  $(GATESYN) $(PROJECT)/tools/synth.tcl $(TECH_DIR) $(ECO_SYNTH_DIR)/run $(SDC) $(ECO_RTL_FILES) \
-	    > $(ECO_SYNTH_DIR)/run/synth.log 2>&1 || { tail -20 $(ECO_SYNTH_DIR)/run/synth.log; exit 1; }; \
-	  cp $(ECO_SYNTH_DIR)/run/lytham_tpk.* $(ECO_SYNTH_DIR)/ && cp $(ECO_SYNTH_DIR)/run/synth.log $(ECO_SYNTH_DIR)/ && \
-	  mv $(ECO_SYNTH_DIR)/synth.inputs.new $(ECO_SYNTH_DIR)/synth.inputs; \
-	fi
-	cat $(ECO_SYNTH_DIR)/lytham_tpk.cells
-
-ECO_ORFS_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-  DESIGN_CONFIG=$(PROJECT)/flow/config.mk \
-  TPK_OUT=$(ECO_OUT) TPK_OUTLINE=$(OUTLINE) \
-  OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(FLOW_THREADS) \
-  SYNTH_NETLIST_FILES=$(ECO_SYNTH_NETLIST) \
-  DONT_USE_CELLS="$(TECH_DONT_USE)" \
-  PRE_FINAL_REPORT_TCL=$(PROJECT)/flow/eco1_final_pre.tcl
-
-ECO_LAYOUT_INPUTS = $(RESULTS)/6_final.odb $(RESULTS)/6_1_fill.sdc $(PROJECT)/flow/config.mk \
-  $(PROJECT)/flow/eco1_final_pre.tcl $(PROJECT)/flow/eco1_function.tcl $(PROJECT)/flow/eco.tcl \
-  $(PROJECT)/flow/upper_rc.tcl $(PROJECT)/flow/port_buffers.tcl
-
-# the ECO stage runs again only when the 1.0 database or its scripts changed
-eco-layout: final eco-synth
-	mkdir -p $(ECO_RESULTS) $(ECO_OUT)/final
-	cd / && md5sum $(ECO_LAYOUT_INPUTS) | awk '{print $$1}' > $(ECO_RESULTS)/.inputs.new
-	if cmp -s $(ECO_RESULTS)/.inputs.new $(ECO_RESULTS)/.inputs && [ -f $(ECO_RESULTS)/6_final.gds ]; then \
-	  echo "eco-layout: inputs unchanged"; \
-	else \
-	  rm -f $(ECO_RESULTS)/6_final.* $(ECO_LOGS)/6_report.log && \
-	  cp $(RESULTS)/6_final.odb $(ECO_RESULTS)/6_1_fill.odb && \
-	  cp $(RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_1_fill.sdc && \
-	  $(ECO_ORFS_MAKE) do-6_report && \
-	  $(ECO_ORFS_MAKE) do-gds && \
-	  printf 'read_db %s\nglobal_connect\nwrite_def %s\n' $(ECO_RESULTS)/6_final.odb $(ECO_OUT)/final/lytham_tpk.def \
-	    > $(ECO_OUT)/final/write_def.tcl && \
-	  $(LAYPNR) -exit -no_init $(ECO_OUT)/final/write_def.tcl > $(ECO_OUT)/final/write_def.log 2>&1 && \
-	  cp $(ECO_RESULTS)/6_final.gds $(ECO_OUT)/final/lytham_tpk.gds && \
-	  mv $(ECO_RESULTS)/.inputs.new $(ECO_RESULTS)/.inputs; \
-	fi
-	grep '^eco' $(ECO_LOGS)/6_report.log
-
-.PHONY: eco-synth eco-layout
-
-# 1.0's abstract, written from the 1.0 database by the views' layout step,
-# for the comparison with the ECO's
-eco-reference-lef:
-	mkdir -p $(ECO_OUT)/views_reference/work
-	TPK_VIEWS_STEP=layout TPK_VIEWS=$(ECO_OUT)/views_reference TPK_ODB=$(RESULTS)/6_final.odb TPK_SDC=$(SDC) \
+# the abstract alone, by the views' layout step, from a routed database
+ABSTRACT_DB ?= $(RESULTS)/6_final.odb
+ABSTRACT_DIR ?= $(TPK_OUT)/abstract
+orfs-abstract:
+	@test -f $(ABSTRACT_DB) || { echo "abstract: no routed database $(ABSTRACT_DB)" >&2; exit 1; }
+	rm -rf $(ABSTRACT_DIR)
+	mkdir -p $(ABSTRACT_DIR)/work
+	TPK_VIEWS_STEP=layout TPK_VIEWS=$(ABSTRACT_DIR) TPK_ODB=$(ABSTRACT_DB) TPK_SDC=$(SDC) \
 	  $(LAYPNR) -exit -no_init -threads $(FLOW_THREADS) $(PROJECT)/scripts/views.tcl \
-	  > $(ECO_OUT)/views_reference/work/layout.log 2>&1 || { tail -20 $(ECO_OUT)/views_reference/work/layout.log; exit 1; }
+	  > $(ABSTRACT_DIR)/work/layout.log 2>&1 || { tail -20 $(ABSTRACT_DIR)/work/layout.log; exit 1; }
+	tail -1 $(ABSTRACT_DIR)/work/layout.log
 
-.PHONY: eco-reference-lef
+.PHONY: orfs-abstract
