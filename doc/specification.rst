@@ -11,10 +11,14 @@ per-axis bit width. A leaf that does not fit is split at the median of its
 longest axis and both halves are packed again. The GPU carries 16 copies,
 one per graphics cluster, chained on one configuration ring.
 
-The block is one flat level, ``lytham_tpk``, in ASAP7 on RVT and LVT cells
-only, at 1.1 GHz. What is seen at the ports, including every bit of the
-block format, is in the interface document (Lytham-TPK interface). This
-document describes how the block is built and why.
+The block is one flat module, ``lytham_tpk``, in ASAP7 on RVT and LVT
+cells only. Releases 1.0 and 1.1 run at 1.1 GHz and are signed off as the
+level ``lytham_tpk``. Release 2.0 is the 1.2 GHz speed grade of the same
+function, signed off as the level ``lytham_tpk_1200``, in the same outline
+with the same pins and abstract, so that the chip takes it in place of
+1.1. What is seen at the ports, including every bit of the block format,
+is in the interface document (Lytham-TPK interface). This document
+describes how the block is built and why.
 
 Data flow
 ---------
@@ -170,18 +174,14 @@ for good. With this hold a context is free sixteen cycles after the
 leaf's first beat, which is as long as four contexts allow at that rate.
 A read that comes back later than the hold still delays its leaf.
 
-From release 1.1, format bit 2 turns merging off. The probe, the table
+Format bit 2 turns merging off (from release 1.1). The probe, the table
 and the context registers run exactly as before, and the bit acts after
 the dedup's output register: with it set, the leaf's canonical slot *s*
 reads *s* for every slot. The configuration is applied only with the
 pipeline empty, so the bit never changes under a leaf in that register.
-Release 1.1 is built as an ECO on the routed 1.0 layout, with the RTL
-change as a patch (``eco/eco1.patch``) to a copy of the 1.0 sources. In
-the layout it is one gate on each of the 64 canonical slot bits (69
-gates, since five bits fan out through a buffer or an inverter into both
-the register's hold path and the strip former) and seven buffers that
-carry the bit from the configuration register, 76 cells in all
-(``runs/09_eco_merge_off.rst``).
+Release 1.1 added it as an ECO on the routed 1.0 layout
+(``runs/09_eco_merge_off.rst``); from release 2.0 it is part of the RTL,
+the model and the cases.
 
 Strip former
 ~~~~~~~~~~~~
@@ -257,7 +257,7 @@ Clocks, resets and modes
      - shift
    * - ``core_clk``
      - ``core_clk``
-     - 0.909 ns
+     - 0.833 ns (0.909 ns in releases 1.0 and 1.1)
      - 10 ns
    * - ``ring_clk``
      - ``ring_clk``
@@ -314,17 +314,21 @@ flip-flops behind a closed gate at power-up and after scan shift.
 Timing budget
 -------------
 
-The period is 909 ps. Less 27 ps of uncertainty, about 45 ps of the 5%
+The period is 833 ps. Less 27 ps of uncertainty, about 42 ps of the 5%
 derate, about 100 ps of clock to output at SS and about 20 ps of setup,
-some 715 ps of a stage is logic, or 14 to 18 gates. Inputs arrive 410 ps
-into the cycle and are registered at once; outputs leave from flip-flops
-through one buffer and are due 455 ps before the next edge. A macro read
-uses 240 ps (218 ps derated by 10%) plus the wire to its capture
-flip-flop. The multiplier takes two stages, the subtract two, round and
-saturate one. The fit loop is an 11-bit add and compare in one cycle. The
-median of 12 keys takes two cycles. Placed timing at the slow corner,
-with scan flops, clock gates, OCV and uncertainty in, must be within 5%
-of the period before routing starts.
+some 645 ps of a stage is logic, or 13 to 16 gates (715 ps at the 909 ps
+of releases 1.0 and 1.1). The port budgets stay as absolute times, so
+they lose all of the 76 ps. Inputs arrive 410 ps into the cycle and are
+registered at once, which leaves 833 - 27 - 410 = 396 ps from the mean
+clock arrival to the capture register. Outputs leave from flip-flops
+and are due 455 ps before the next edge, which leaves 351 ps from the
+launch. Port registers may sit at most 41.7 ps (5% of the period) from
+the mean arrival. A macro read uses 240 ps (218 ps derated by 10%) plus
+the wire to its capture flip-flop. The multiplier takes two stages, the
+subtract two, round and saturate one. The fit loop is an 11-bit add and
+compare in one cycle. The median of 12 keys takes two cycles. Placed
+timing at the slow corner, with scan flops, clock gates, OCV and
+uncertainty in, must be within 5% of the period before routing starts.
 
 Memories
 --------
@@ -496,19 +500,17 @@ decodes every block it writes back to the leaf's triangles. Its runs:
   cycle after each reset;
 * a short run after scan shift.
 
-Release 1.1's patched bench keeps these twelve runs and adds four for
-format bit 2: leaves with repeated codes in one beat and across beats
-under bit 2 at 0 and at 1, including leaves that split only because
-nothing merged (``nomerge``); a sustained workload with bit 2 set, whose
-cycles per leaf are reported without a target (``nomerge_sustained``);
-and commits that flip bit 2 between leaves in mid-traffic, on two seeds
-(``flip``). The sign-off command takes at most twelve runs in a bench, so
-the four run there as a second bench of the same top, which its coverage
-and mutant checks use and its bench check does not; ``make eco-bench``
-runs all sixteen. Five 1.0 case folders had bit 2 set in the format tags
-that tell their configurations apart. In the patched cases those tags
-move to values with bit 2 at 0, so only the format byte of their
-``cfg.hex`` and of the headers in ``blk.hex`` changes.
+Four more runs cover format bit 2: leaves with repeated codes in one beat
+and across beats under bit 2 at 0 and at 1, including leaves that split
+only because nothing merged (``nomerge``); a sustained workload with bit
+2 set, whose cycles per leaf are reported without a target
+(``nomerge_sustained``); and commits that flip bit 2 between leaves in
+mid-traffic, on two seeds (``flip``). The sign-off command takes at most
+twelve runs in a bench, so the four run there as a second bench of the
+same top, which its coverage and mutant checks use and its bench check
+does not. ``make bench`` runs all sixteen. From release 2.0 the testbench
+and its cases are held as they stood at release 1.1, and the design
+meets them unchanged, with the bench's clock at 0.833 ns.
 
 Assertions in the RTL cover the probe latency and the strip former's
 staging schedule. A four-state simulation checks that no control output
