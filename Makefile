@@ -83,7 +83,7 @@ pictures:
 	  openroad -no_init -exit $(PROJECT)/scripts/pictures.tcl
 
 # verification
-.PHONY: model cases-check bench bench-signoff reset-x coverage scan-shift reset-x-netlist check-route layout-report ci test
+.PHONY: model cases-check bench bench-signoff reset-x coverage scan-shift reset-x-netlist check-route layout-report timing-classes ci test
 
 model:
 	python3 -m pytest -q tests/test_model.py
@@ -126,6 +126,21 @@ closure-report:
 	  TPK_SDC=$(SDC) TPK_SLOW_LIBS="$(TECH_SLOW_LIBS)" TPK_FAST_LIBS="$(TECH_FAST_LIBS)" \
 	  TPK_SPEF=$(LAYOUT_SPEF) TPK_REPORT=$(TPK_OUT)/final/closure_report.txt \
 	  openroad -no_init -exit -threads 1 $(PROJECT)/scripts/closure_report.tcl
+
+# setup slack by path class and unit, of the placed DEF unless TPK_DEF names
+# another; TPK_SPEF (a file or a sign-off parasitics folder) and
+# TPK_CLOCKS=propagated for a layout with its clock tree
+timing-classes: TPK_DEF = $(PLACED_DEF)
+timing-classes: TPK_SPEF =
+timing-classes: TPK_CLOCKS = ideal
+timing-classes: TPK_SLACK_PS = 0
+TIMING_CLASSES_REPORT ?= $(TPK_OUT)/place/timing_classes.txt
+
+timing-classes:
+	TPK_DEF=$(TPK_DEF) TPK_LEFS="$(TECH_LEFS)" TPK_SDC=$(SDC) TPK_SLOW_LIBS="$(TECH_SLOW_LIBS)" \
+	  TPK_RC=$(FLOW_HOME)/platforms/asap7/setRC.tcl TPK_SPEF=$(TPK_SPEF) TPK_CLOCKS=$(TPK_CLOCKS) \
+	  TPK_SLACK_PS=$(TPK_SLACK_PS) TPK_REPORT=$(TIMING_CLASSES_REPORT) \
+	  openroad -no_init -exit -threads 4 $(PROJECT)/scripts/timing_classes.tcl
 
 layout-report:
 	TPK_DEF=$(FINAL_DEF) \

@@ -26,7 +26,7 @@ in the table. Inputs are sampled and outputs change on the rising edge.
      - in
      - 1
      -
-     - Core clock, 1.1 GHz (909 ps) in function, 100 MHz in scan shift
+     - Core clock, 1.2 GHz (833 ps) in function (1.1 GHz, 909 ps, in releases 1.0 and 1.1), 100 MHz in scan shift
    * - ``core_rst_n``
      - in
      - 1
