@@ -533,13 +533,19 @@ the pin falls and leaves it four cycles after the pin rises; it behaves
 normally until then. From four ``core_clk`` cycles after ``core_rst_n``
 falls, ``vtx_ready``, ``tri_ready`` and ``blk_valid`` are low, and they
 stay low after it rises until the core has copied its configuration.
-After a core reset the core waits until the ring is out of reset, waits
-40 cycles more so that a ring reset whose pin fell before the core's
-rose has surely reached it (such resets count as together), takes a copy of the shadow, checks that no commit
-crossed meanwhile (and copies again if one did), and only then raises its
-readies. They rise within 80 ``core_clk`` cycles after the later of the
-two reset pins rises. A core reset alone therefore comes back with the last
-committed configuration; with the ring reset too, with the reset values.
+After a core reset the core waits 40 cycles from the end of its own
+reset, so that a ring reset whose pin fell before the core's rose has
+surely reached it (such resets count as together), and until the ring
+is out of reset, whichever is later; it then takes a copy of the shadow,
+checks that no commit crossed meanwhile (and copies again if one did),
+and only then raises its readies. They rise about 50 ``core_clk`` cycles
+after ``core_rst_n`` rises, or at most 3 ``ring_clk`` cycles and 10
+``core_clk`` cycles after ``ring_rst_n`` rises if that is later (46
+``core_clk`` cycles at 0.833 ns), so within 80 ``core_clk`` cycles after
+the later of the two reset pins rises. The 40 cycles cover together
+resets for core periods of at most 0.909 ns and at least 0.70 ns. A
+core reset alone therefore comes back with the last committed
+configuration; with the ring reset too, with the reset values.
 While ``ring_rst_n`` is low ``ring_in_shift`` and ``ring_in_commit`` are
 ignored and ``ring_out_shift`` and ``ring_out_commit`` are low. A ring
 reset alone does not change the configuration the core uses; the next

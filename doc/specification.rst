@@ -285,16 +285,30 @@ it, with a margin of about two. From a running state the copy is known,
 and a ring reset that reaches the core after its own reset ended restarts
 ``u_cfg``'s wait, so 16 core cycles suffice there.
 
-After a core reset ``u_cfg`` holds the readies low until the ring is out
-of reset (seen through the synchronizer of ``ring_rst_n``'s own
-synchronized copy), then waits for the toggle synchronizer to settle,
-loads the toggle, copies the shadow and copies again if the toggle moved
-meanwhile. If the ring's reset comes back before the copy is done, the
-wait starts again. Without this, a core reset that ended before the
-ring's would copy a shadow that was not yet reset. A ring reset alone
-clears the ring's bytes, shadow and toggle; the core masks the toggle
-while its copy of the ring's reset is asserted and reloads it on release,
-so the configuration in use does not change.
+After a core reset ``u_cfg`` holds the readies low until a settle window
+has passed and the ring is out of reset (seen through the synchronizer of
+``ring_rst_n``'s own synchronized copy), then loads the toggle, copies
+the shadow and copies again if the toggle moved in the next three cycles
+(``RECHECK``). Without the wait for the ring, a core reset that ended
+before the ring's would copy a shadow that was not yet reset. The window
+is 40 core cycles (``SETTLE_CYCLES``) from the end of the core's own
+reset and runs on while ``u_cfg`` waits for the ring; with ``RECHECK`` it
+watches the ring's reset until 46 core cycles after ``core_rst_n`` rises.
+A ring reset whose pin falls before ``core_rst_n`` rises reaches
+``u_cfg`` at most 3 ring cycles (30 ns) and 3 core cycles later, 39 core
+cycles at 0.833 ns and 36 at 0.909 ns, so it is always seen and the core
+comes back with the reset values. The window is counted in core cycles,
+so this argument holds for core periods of at most 0.909 ns and at least
+0.70 ns (30 ns in 43 cycles). If the ring's reset comes back before the
+copy is done, ``u_cfg`` waits for the ring again and copies as soon as
+the ring is out of reset and the window has passed; the window does not
+start again, because every ring reset that overlapped the core's has been
+seen by its end. The readies are back about 50 core cycles after
+``core_rst_n`` rises, or at most 3 ring cycles and 10 core cycles after
+``ring_rst_n`` rises if that is later (46 core cycles at 0.833 ns, 43 at
+0.909 ns). A ring reset alone clears the ring's bytes, shadow and toggle;
+the core masks the toggle while its copy of the ring's reset is asserted
+and reloads it on release, so the configuration in use does not change.
 
 Full scan: every flip-flop is a scan flop (SDFH, whose QN output makes
 chains invert), stitched by location into 16 chains after global

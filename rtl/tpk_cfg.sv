@@ -1,8 +1,9 @@
 // Configuration crossing: the ring's shadow is copied into the core clock
 // domain only when the synchronized commit toggle says it is stable, and a
 // copy is applied with the input streams stopped and the pipeline empty.
-// After a core reset we wait for the ring to leave reset, copy the shadow
-// and check once more that no commit crossed during the copy.
+// After a core reset we wait for the ring to leave reset and for the settle
+// window to pass, copy the shadow and check once more that no commit
+// crossed during the copy.
 module tpk_cfg
   import tpk_pkg::*;
 (
@@ -18,11 +19,21 @@ module tpk_cfg
 );
 
   // A ring reset pin that falls before ours rises reaches us up to three
-  // ring cycles and our synchronizer later (36 core cycles), while our own
-  // reset ends four cycles after our pin rises. The first copy therefore
-  // waits 40 cycles, so that any ring reset that overlapped ours still
-  // restarts the wait and the core comes back with the reset values. The
-  // readies are back about 50 cycles after the core reset pin rises.
+  // ring cycles and our synchronizer later (39 core cycles at 0.833 ns, 36
+  // at 0.909 ns), while our own reset ends four cycles after our pin
+  // rises. The settle window therefore runs 40 cycles from the end of our
+  // reset, and with RECHECK we watch the ring's reset until 46 cycles
+  // after our pin rises, so that any ring reset that overlapped ours is
+  // seen before the copy is applied and the core comes back with the reset
+  // values. The window is in core cycles: this holds for core periods from
+  // 0.909 ns down to 0.70 ns (30 ns and 3 cycles in 46 cycles). The window
+  // runs on while we wait for the ring in WAIT_RING, and a ring reset seen
+  // in SETTLE or RECHECK sends us back there without starting it again:
+  // by its end every ring reset that overlapped ours has been seen, so a
+  // ring reset ending later costs only its synchronizers. The readies are
+  // back about 50 cycles after the core reset pin rises, or at most three
+  // ring cycles and 10 core cycles (46 at 0.833 ns) after the ring reset
+  // pin rises if that is later.
   localparam int SETTLE_CYCLES = 40;
   localparam int RECHECK_CYCLES = 3;
 
@@ -83,7 +94,7 @@ module tpk_cfg
   always_ff @(posedge clk) begin
     if (rst) begin
       state_q <= WAIT_RING;
-      count_q <= '0;
+      count_q <= 6'(SETTLE_CYCLES);
       seen_q <= 1'b0;
       quiet_q <= 1'b0;
       hold_q <= 1'b1;
@@ -100,10 +111,14 @@ module tpk_cfg
       end
 
       case (state_q)
+        // the settle window counts from the end of our reset, on while
+        // the ring is in reset
         WAIT_RING: begin
           if (!ring_rst_sync) begin
             state_q <= SETTLE;
-            count_q <= 6'(SETTLE_CYCLES - 1);
+          end
+          if (count_q != 0) begin
+            count_q <= count_q - 6'd1;
           end
         end
 
@@ -113,14 +128,17 @@ module tpk_cfg
           end else if (count_q == 0) begin
             state_q <= RECHECK;
             count_q <= 6'(RECHECK_CYCLES - 1);
-          end else begin
+          end
+          if (count_q != 0) begin
             count_q <= count_q - 6'd1;
           end
         end
 
+        // the window has passed: after the ring's reset, copy at once
         RECHECK: begin
           if (ring_rst_sync) begin
             state_q <= WAIT_RING;
+            count_q <= '0;
           end else if (count_q == 0) begin
             state_q <= APPLY;
           end else begin
