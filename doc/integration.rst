@@ -288,8 +288,8 @@ is held.
    * - ``ring_rst_n``
      - 8 ``ring_clk`` cycles
    * - ``core_rst_n`` at power-up (both asserted from the start)
-     - until 6 ``ring_clk`` cycles after ``ring_rst_n`` falls (66
-       ``core_clk`` cycles)
+     - until 66 ``core_clk`` cycles after ``ring_rst_n`` falls (55 ns
+       at 833 ps)
 
 At power-up no flip-flop holds a known value, and the core's reset must
 last until the ring's reset has come through the ring's synchronizer and

@@ -513,8 +513,8 @@ Resets
      - Clears
      - Keeps
    * - ``core_rst_n``
-     - 16 ``core_clk`` cycles; at power-up, until 6 ``ring_clk`` cycles
-       (60 ns, 66 ``core_clk`` cycles) after ``ring_rst_n`` falls
+     - 16 ``core_clk`` cycles; at power-up, until 66 ``core_clk`` cycles
+       (55 ns at 833 ps) after ``ring_rst_n`` falls
      - every leaf inside, the output buffer, the configuration in use
      - the ring's bytes, shadow and toggle
    * - ``ring_rst_n``
@@ -526,8 +526,8 @@ Both clocks must run during a reset. At power-up both resets are
 asserted together from the start, and no flip-flop holds a known value:
 the core's reset must then last until the ring's reset has come through
 the ring's synchronizer and register (3 ``ring_clk`` cycles) and through
-the core's synchronizer of it, which the power-up minimum covers with a
-margin of about two. A reset pin is taken through a
+the core's synchronizer of it (about 33 ns in all at 833 ps), which the
+power-up minimum covers with a margin of about 1.7. A reset pin is taken through a
 synchronizer, so the block enters reset four cycles of its clock after
 the pin falls and leaves it four cycles after the pin rises; it behaves
 normally until then. From four ``core_clk`` cycles after ``core_rst_n``

@@ -274,14 +274,15 @@ register per unit, and every other flip-flop resets synchronously,
 because ASAP7's scan flops have no asynchronous reset. The minimum
 lengths allow for the synchronizer (2 cycles), the tree (1), one cycle
 for the synchronous reset to act behind a clock gate that the reset
-itself opens, and the crossing that the reset must clear. 16 core cycles (14.5 ns) and 8 ring
-cycles (80 ns) cover these with a margin of about two. At power-up no
+itself opens, and the crossing that the reset must clear. 16 core cycles
+(13.3 ns at 833 ps) and 8 ring cycles (80 ns) cover these with a margin of
+about two. At power-up no
 flip-flop holds a known value, and ``u_cfg`` would take in the unknown
 state of its copy of the ring's reset if the core's reset ended first; so
-at power-up the core's reset lasts until 6 ring cycles (60 ns, 66 core
-cycles) after ``ring_rst_n`` falls: 3 ring cycles for the ring's
-synchronizer and register and 2 core cycles for the core's synchronizer of
-it, with a margin of about two. From a running state the copy is known,
+at power-up the core's reset lasts until 66 core cycles after
+``ring_rst_n`` falls (55 ns at 833 ps, 60 ns at 909 ps): 3 ring cycles
+for the ring's synchronizer and register and 2 core cycles for the
+core's synchronizer of it, with a margin of about 1.7 at 833 ps. From a running state the copy is known,
 and a ring reset that reaches the core after its own reset ended restarts
 ``u_cfg``'s wait, so 16 core cycles suffice there.
 
