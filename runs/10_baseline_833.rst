@@ -96,6 +96,15 @@ former's walkers (+5.0 ps), where hold cells sit in the middle of a long
 path behind a gated clock. No register stage is added to the lanes, since
 none is needed and each would cost a cycle and about 600 registers.
 
+Hold cells
+----------
+
+The closure report (``make closure-report`` on the routed DEF with the
+flow's parasitics) counts 10,737 hold cells, against 7,371 in release 1.x.
+The leaf input takes 4,994 of them (1,842 endpoints, 1,297 of them from
+the stream ports), the strip former 1,764, the macros 916 and the scan
+inputs 829. The stream inputs' share is what costs their setup above.
+
 Layout
 ------
 
