@@ -499,6 +499,8 @@ Flow control and ordering
 * Output order is input order, leaf by leaf. Back-pressure on
   ``blk_ready`` stops the input streams once the internal buffers are full
   and never changes the output.
+* ``blk_ready`` goes only to registers, so no output depends on it within
+  a cycle.
 * A triangle beat waits, with ``tri_ready`` low, until the last vertex
   beat of its leaf has been accepted.
 

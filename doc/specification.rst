@@ -62,9 +62,9 @@ four lanes.
      - 8, and 6 per split level
    * - Block writer
      - ``u_writer``
-     - block FIFO, two 512-bit beats per block
+     - block FIFO, two 512-bit beats per block, two-entry output queue
      - 4 x 256x128
-     - 3
+     - 6 to the first beat
    * - Configuration ring
      - ``u_ring``, ``u_cfg``
      - byte ring on ``ring_clk``, shadow, crossing into the core
@@ -233,6 +233,57 @@ in two cycles and read as two beats of four words, under a fixed
 four-cycle schedule at one block per leaf slot. ``blk_last`` marks the
 second beat.
 
+Each beat read from the macros is caught by its own capture register and
+then moves into a two-entry output queue, which drives the ports.
+``blk_valid`` and ``blk_last`` come straight from flip-flops, and
+``blk_data`` from a 2:1 select between the two entries. The select is held
+in 32 copies of the queue's read pointer, one for every 16 data bits, so
+that each copy drives its own few select inputs near the pins. A beat
+moves into an entry only if that entry was free at the start of the
+cycle, so the entries' clock gates and data never wait on ``blk_ready``.
+
+``blk_ready`` arrives late in the cycle (see `Timing budget`_), so it
+reaches only the queue's read side, through a few gates: the read pointer
+and its copies, the two valid bits, the flip-flops behind ``blk_valid``
+and ``blk_last``, a register of ``blk_ready`` itself (``ready_q``) and
+one that records a departure (``departed_q``). Everything else in the
+writer works from registered state. A read is issued only while one of three
+places is free (the capture register and the two entries), and the place
+that a beat held is given back in the cycle after the beat leaves, when
+``departed_q`` is set. A read therefore always finds its place, and
+back-pressure never drops a beat. The writer's ready to the packer is low
+in a cycle in which a read wants the memories. It is decided a cycle
+ahead, with ``ready_q`` as the guess of whether the output drains.
+
+The queue adds no cycle. Without back-pressure a block taken in cycle *n*
+has its first beat on the port in cycle *n* + 6 and the second in
+*n* + 7, as with the single output register that the queue replaced:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - First beat of a block taken in cycle *n*
+   * - *n*
+     - block taken, lower half registered for the macros
+   * - *n* + 1
+     - lower half written, upper half registered
+   * - *n* + 2
+     - read address registered (the upper half is written)
+   * - *n* + 3
+     - macros read
+   * - *n* + 4
+     - read data in the capture register at the end of the cycle
+   * - *n* + 5
+     - beat moves into a free entry
+   * - *n* + 6
+     - ``blk_valid`` high
+
+While ``blk_ready`` is low the input keeps writing until the 128 slots of
+the macros are full. With the input idle, a backlog drains at three beats
+in five cycles, since a place comes back five cycles after its read. The
+single output register with two places drained two beats in four cycles.
+
 Configuration ring
 ~~~~~~~~~~~~~~~~~~
 
@@ -319,10 +370,11 @@ derate, about 100 ps of clock to output at SS and about 20 ps of setup,
 some 645 ps of a stage is logic, or 13 to 16 gates (715 ps at the 909 ps
 of releases 1.0 and 1.1). The port budgets stay as absolute times, so
 they lose all of the 76 ps. Inputs arrive 410 ps into the cycle and are
-registered at once, which leaves 833 - 27 - 410 = 396 ps from the mean
-clock arrival to the capture register. Outputs leave from flip-flops
-and are due 455 ps before the next edge, which leaves 351 ps from the
-launch. Port registers may sit at most 41.7 ps (5% of the period) from
+registered at once (``blk_ready`` after a few gates), which leaves
+833 - 27 - 410 = 396 ps from the mean clock arrival to the capture
+register. Outputs leave from flip-flops (``blk_data`` through a 2:1
+select) and are due 455 ps before the next edge, which leaves 351 ps from
+the launch. Port registers may sit at most 41.7 ps (5% of the period) from
 the mean arrival. A macro read uses 240 ps (218 ps derated by 10%) plus
 the wire to its capture flip-flop. The multiplier takes two stages, the
 subtract two, round and saturate one. The fit loop is an 11-bit add and
@@ -447,11 +499,12 @@ registers that drive them, by 15 to 72 ps at FF and 45 to 162 ps at SS,
 and 715 hold cells pad macro inputs, against 5,721 with the first choice
 alone aimed at SS.
 
-The writer's ready register (``u_writer.in_ready_q``) takes ``blk_ready``
-through the writer's ready logic, and its clock leaf sat about 40 ps ahead
-of the mean arrival from which the port budget counts. It gets a buffer on
-its clock pin after the tree, which brings it to the mean; its own paths
-lead to the packer's clock gates with about 160 ps to spare.
+The writer's ready register (``u_writer.in_ready_q``) gets a buffer on
+its clock pin after the tree, which brings its clock leaf from about 40 ps
+ahead of the mean arrival to the mean. The buffer was needed while the
+register took ``blk_ready``, whose budget counts from the mean. The
+register now works from registered state alone, so the buffer only costs
+its paths to the packer's clock gates, which had about 160 ps to spare.
 
 Size
 ----

@@ -1,8 +1,9 @@
 // Block writer. Blocks queue in four memories, two words of each block per
-// memory, and leave as two beats. The memories are single-port, so each
-// cycle they all write half a block or all read one beat. Reads are
-// issued only against free output places, so back-pressure never drops a
-// beat that is already on its way out of the memories.
+// memory, and leave as two beats through a two-entry output queue. The
+// memories are single-port, so each cycle they all write half a block or
+// all read one beat. Reads are issued only against free output places,
+// which are counted from registered state, so blk_ready reaches only the
+// queue's read side and back-pressure never drops a beat.
 module tpk_writer
   import tpk_pkg::*;
 (
@@ -20,7 +21,8 @@ module tpk_writer
 
   localparam int BANKS = 4;
   localparam int SLOTS = 128;
-  localparam int OUT_PLACES = 2;
+  localparam int OUT_PLACES = 3;
+  localparam int SELECT_COPIES = 32;
 
   // memory operation of this cycle
   logic in_ready_q;
@@ -28,19 +30,25 @@ module tpk_writer
   logic [7:0] write_block_q;
   logic [8:0] read_beat_q;
   logic [1:0] reserved_q;
+  logic departed_q;
+  logic ready_q;
   logic accept;
-  logic departing;
   logic read_go;
   logic [8:0] unread;
+  logic [7:0] held;
 
   assign in_ready = in_ready_q;
   assign accept = in_valid && in_ready_q;
-  assign departing = blk_valid && blk_ready;
   assign unread = {write_block_q, 1'b0} - read_beat_q;
+  assign held = write_block_q - read_beat_q[8:1];
+
+  // The places are the capture register and the two output entries. A
+  // place comes back in the cycle after its beat leaves, when departed_q is
+  // high, so that no read waits on this cycle's blk_ready.
   assign read_go = !upper_due_q
                 && !accept
                 && unread != 9'd0
-                && (reserved_q < 2'(OUT_PLACES) || departing);
+                && (reserved_q < 2'(OUT_PLACES) || departed_q);
 
   // queue state after this cycle
   logic [7:0] write_block_next;
@@ -49,36 +57,25 @@ module tpk_writer
 
   assign write_block_next = write_block_q + 8'(upper_due_q);
   assign read_beat_next = read_beat_q + 9'(read_go);
-  assign reserved_next = reserved_q + 2'(read_go) - 2'(departing);
+  assign reserved_next = reserved_q + 2'(read_go) - 2'(departed_q);
 
-  // Reads get the memories when there is a beat to read and the output is
-  // draining, so that a steady input leaves room for its own blocks to
-  // leave. While blk_ready is low the input keeps the memories.
+  // read_go settles late, so the next ready is worked out for both of its
+  // values and read_go only selects between them. A read never falls in
+  // the cycle of an upper half.
+  logic unread_left;
+  logic room_left;
 
-  // blk_ready arrives late in the cycle, so the next ready is worked out
-  // for both of its values and blk_ready only selects between them.
-  logic in_ready_if_ready;
-  logic in_ready_if_stalled;
+  assign unread_left = read_go ? unread > 9'd1 : (upper_due_q || unread != 9'd0);
+  assign room_left = read_go ? (held - 8'(read_beat_q[0])) < 8'(SLOTS) : (held + 8'(upper_due_q)) < 8'(SLOTS);
 
-  function automatic logic next_in_ready(input logic ready);
-    logic leaving;
-    logic go;
-    logic [8:0] beat_next;
-    logic [1:0] places_next;
-    logic wanted;
-    leaving = blk_valid && ready;
-    go = !upper_due_q && !accept && unread != 9'd0 && (reserved_q < 2'(OUT_PLACES) || leaving);
-    beat_next = read_beat_q + 9'(go);
-    places_next = reserved_q + 2'(go) - 2'(leaving);
-    wanted = ({write_block_next, 1'b0} - beat_next) != 9'd0 && (places_next < 2'(OUT_PLACES) || ready);
-    return !accept && (write_block_next - beat_next[8:1]) < 8'(SLOTS) && !wanted;
-  endfunction
+  // Reads get the memories when there is a beat to read and the output has
+  // a place or is draining, so that a steady input leaves room for its own
+  // blocks to leave. The ready of the last cycle stands in for the next
+  // one. While the output is full and stalled, the input keeps the
+  // memories.
+  logic reads_wanted;
 
-  // always_comb, unlike assign, also wakes on what the function reads
-  always_comb begin
-    in_ready_if_ready = next_in_ready(1'b1);
-    in_ready_if_stalled = next_in_ready(1'b0);
-  end
+  assign reads_wanted = unread_left && (reserved_next < 2'(OUT_PLACES) || ready_q);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -88,7 +85,7 @@ module tpk_writer
       read_beat_q <= '0;
       reserved_q <= '0;
     end else begin
-      in_ready_q <= blk_ready ? in_ready_if_ready : in_ready_if_stalled;
+      in_ready_q <= !accept && room_left && !reads_wanted;
       upper_due_q <= accept;
       write_block_q <= write_block_next;
       read_beat_q <= read_beat_next;
@@ -98,57 +95,41 @@ module tpk_writer
 
   // read data tracking
   logic issued_q;
-  logic issued_last_q;
   logic landing_q;
-  logic landing_last_q;
   logic captured_q;
-  logic captured_last_q;
-  logic out_valid_q;
-  logic out_last_q;
+  logic [1:0] out_valid_q;
   logic move;
 
-  assign move = captured_q && (!out_valid_q || departing);
+  // an entry takes a beat only if it was free at the start of the cycle
+  assign move = captured_q && !(&out_valid_q);
 
   always_ff @(posedge clk) begin
     if (rst) begin
       issued_q <= 1'b0;
       landing_q <= 1'b0;
       captured_q <= 1'b0;
-      out_valid_q <= 1'b0;
     end else begin
       issued_q <= read_go;
       landing_q <= issued_q;
       captured_q <= landing_q || (captured_q && !move);
-      out_valid_q <= move || (out_valid_q && !departing);
     end
   end
 
   always_ff @(posedge clk) begin
-    issued_last_q <= read_beat_q[0];
-    landing_last_q <= issued_last_q;
-    if (landing_q) begin
-      captured_last_q <= landing_last_q;
-    end
-    if (rst) begin
-      out_last_q <= 1'b0;
-    end else if (move) begin
-      out_last_q <= captured_last_q;
-    end
     if (rst === 1'b0) begin
       assert (!(landing_q && captured_q && !move))
         else $error("block writer read data landed on an occupied capture register");
     end
   end
 
-  // data registers, clocked only while a block moves
+  // data registers, clocked only while a block is written or read
   logic data_clk;
   logic [511:0] upper_q;
-  logic [511:0] out_data_q;
   logic [BANKS-1:0][127:0] captured_data;
 
   tpk_clock_gate u_gate (
     .clk         (clk),
-    .enable      (accept || upper_due_q || read_go || move || rst),
+    .enable      (accept || upper_due_q || read_go || rst),
     .test_enable (test_en),
     .gated_clk   (data_clk)
   );
@@ -156,9 +137,6 @@ module tpk_writer
   // the upper half is needed for exactly one cycle after the block is taken
   always_ff @(posedge data_clk) begin
     upper_q <= in_block[1023:512];
-    if (move) begin
-      out_data_q <= captured_data;
-    end
   end
 
   for (genvar i = 0; i < BANKS; i++) begin : g_stage
@@ -209,8 +187,70 @@ module tpk_writer
     assign captured_data[i] = capture_q;
   end
 
-  assign blk_valid = out_valid_q;
-  assign blk_last = out_last_q;
-  assign blk_data = out_data_q;
+  // output queue
+  logic out_read_q;
+  logic head_valid_q;
+  logic head_last_q;
+  logic [SELECT_COPIES-1:0] select_q;
+  logic out_write;
+  logic departing;
+  logic [1:0][511:0] out_data;
+
+  // the write side follows from the read pointer and the fill
+  assign out_write = out_read_q ^ (out_valid_q[0] ^ out_valid_q[1]);
+  assign departing = blk_valid && blk_ready;
+
+  // blk_ready drives only these registers, through a few gates
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      departed_q <= 1'b0;
+      ready_q <= 1'b0;
+      out_valid_q <= '0;
+      out_read_q <= 1'b0;
+      head_valid_q <= 1'b0;
+      head_last_q <= 1'b0;
+      select_q <= '0;
+    end else begin
+      departed_q <= departing;
+      ready_q <= blk_ready;
+      for (int i = 0; i < 2; i++) begin
+        out_valid_q[i] <= (move && out_write == 1'(i)) || (out_valid_q[i] && !(departing && out_read_q == 1'(i)));
+      end
+      head_valid_q <= move || (departing ? out_valid_q[!out_read_q] : head_valid_q);
+      // every block leaves as two beats, so blk_last flips with each one
+      if (departing) begin
+        out_read_q <= !out_read_q;
+        head_last_q <= !head_last_q;
+        select_q <= ~select_q;
+      end
+    end
+  end
+
+  for (genvar i = 0; i < 2; i++) begin : g_out
+    logic entry_clk;
+    logic [511:0] entry_q;
+
+    tpk_clock_gate u_entry_gate (
+      .clk         (clk),
+      .enable      ((move && out_write == 1'(i)) || rst),
+      .test_enable (test_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entry_q <= captured_data;
+    end
+
+    assign out_data[i] = entry_q;
+  end
+
+  // Each group of 16 data bits takes its own copy of the read pointer, so
+  // that every select net stays small and next to its pins.
+  for (genvar i = 0; i < 512; i++) begin : g_head
+    assign blk_data[i] = select_q[i / (512 / SELECT_COPIES)] ? out_data[1][i] : out_data[0][i];
+  end
+
+  assign blk_valid = head_valid_q;
+  assign blk_last = head_last_q;
 
 endmodule
