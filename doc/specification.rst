@@ -397,6 +397,69 @@ compare in one cycle. The median of 12 keys takes two cycles. Placed
 timing at the slow corner, with scan flops, clock gates, OCV and
 uncertainty in, must be within 5% of the period before routing starts.
 
+Changes for 1.2 GHz
+-------------------
+
+Release 2.0 keeps 1.1's function, units, latencies and floorplan, and
+changes only what a run at 833 ps showed to fail. The baseline was 1.1's
+RTL taken through the whole flow at 833 ps (``runs/10_baseline_833.rst``).
+After routing, 281 endpoints failed, all of them behind input ports, and
+every register-to-register class met once repair had done its work:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Baseline at 833 ps, routed
+     - Change for 2.0
+     - Latency
+     - Cost
+   * - ``blk_ready`` into the writer
+     - -53.2 ps on 31 endpoints (-112.6 ps at the tree stage), into the
+       data clock gate's enable, the read schedule and the macros' inputs
+     - ``blk_ready`` reaches only a two-entry output queue's read side and
+       two registers of its own (`Block writer`_)
+     - unchanged, first beat 6 cycles after the block is taken
+     - 545 registers (the second 512-bit entry, 32 copies of the read
+       pointer, control), two clock gates, about 3% of the cell area
+   * - Stream inputs into the leaf input's skid registers
+     - -17.5 ps (``tri_``, 154 endpoints) and -14.3 ps (``vtx_``, 96), 9
+       cells deep, most of them hold cells
+     - the input registers are clocked ahead of the mean arrival, within
+       the port-skew bar, so that hold needs fewer cells (`Floorplan`_)
+     - unchanged
+     - no register; fewer hold cells
+   * - Lanes (subtract, multiplier) and the leaf input's fan-out into them
+     - met; +5.0 ps worst within a unit, +10.9 ps across units
+     - none
+     - unchanged, 6 cycles
+     - none
+   * - Fit loop
+     - met
+     - none: the 11-bit fill add and the compare against the block's
+       capacity stay in one cycle in ``u_packer.u_fit``
+     - unchanged
+     - none
+   * - Hash probe
+     - met
+     - none: six cycles from issue to local index, which the RTL's
+       assertion checks
+     - unchanged
+     - none
+   * - Reset wait (``u_cfg``)
+     - the bench's reset runs failed: readies 83 cycles after a late ring
+       reset release, against 80
+     - the settle window counts from the end of the core's own reset
+       (`Clocks, resets and modes`_)
+     - 46 cycles after a late ring release (83 before), about 50 after a
+       core reset (unchanged)
+     - none
+
+A register stage in the lanes' multipliers, or a register in front of the
+lanes' fan-out, would each cost a cycle of latency and about 600
+registers, and no run has asked for them. They stay the first options if
+the lanes lose their margin after routing at sign-off.
+
 Memories
 --------
 
