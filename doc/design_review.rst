@@ -2,7 +2,9 @@ Design review
 =============
 
 The plan was reviewed before design work by reviewers who had no part in
-it, working concrete cases through it. A second reading of the plan
+it, working concrete cases through it. Release 2.0's changes for 1.2 GHz
+were reviewed the same way, by one reviewer given only the requirements,
+the 2.0 targets and the plan, which gave cases 20 to 27. A second reading of the plan
 against the requirements added cases 14 to 18, and writing the reference
 model found case 19. Each row gives the failing
 case, its severity, the fix and the test or run that covers it. A run
@@ -168,3 +170,70 @@ named here is a testbench run (``+test=NAME``) or a flow run recorded in
        one; it stays one to one, so the exact confirm still holds.
      - Run ``dedup`` (collision pairs built for each of two seeds); model
        self-tests.
+   * - 20
+     - Clocking the stream input registers ahead of the mean cannot close
+       the stream inputs: the port-skew bar binds at SS (41.7 ps), so the
+       lead is about 21 ps at FF, which frees at most about 23 ps of hold
+       padding, worth about 48 ps at SS against the 40 ps that the early
+       capture costs there: -17.5 ps would become about -8.7 ps.
+     - High, missed target
+     - The lead is judged by measurement, not taken as the fix. With the
+       writer's change the routed layout met the stream inputs without any
+       lead (worst setup +8.6 ps, hold +8.5 ps), so the lead is not part of
+       the 2.0 flow.
+     - ``runs/11_first_pass_833.rst``.
+   * - 21
+     - The writer's ready is decided a cycle ahead from ``ready_q``, so
+       with ``blk_ready`` toggling a freed place can ask for a read in the
+       cycle in which the packer hands over a block, and the single-port
+       macros would see a read and a write together.
+     - High, as written in the plan
+     - None needed in the RTL, where a read is never issued in a cycle in
+       which a block is taken or its upper half written; the read waits.
+       The specification now says so.
+     - Runs ``backpressure`` (both seeds, ``blk_ready`` random every
+       cycle) against the model.
+   * - 22
+     - The drain rate of three beats in five cycles contradicted the fixed
+       schedule, and after a long stall a busy input cannot keep one leaf
+       every four cycles while the backlog drains.
+     - Medium, misleading document
+     - The interface limits the one-leaf-in-four rate to an output without
+       a backlog; the specification says how a backlog drains (as in
+       1.x).
+     - Run ``workload`` (4.00 cycles a leaf without back-pressure).
+   * - 23
+     - A ring reset whose pin falls just after ``core_rst_n`` rises still
+       reaches ``u_cfg`` inside its window and gives the reset values,
+       while the interface called it a ring reset alone.
+     - Medium, misleading document
+     - The interface gives the window: up to 5 core cycles after counts
+       as together, up to 20 ns after may count either way.
+     - Run ``resets`` (both seeds).
+   * - 24
+     - A core reset after a ring reset alone comes back with the reset
+       values, not with the last commit, as the interface said.
+     - Medium, misleading document
+     - The interface says that a core reset comes back with the shadow's
+       contents.
+     - Run ``resets`` (both seeds).
+   * - 25
+     - The writer's cost figures did not add up (545 registers, 3% of the
+       area), and the 2.0 utilization was not stated.
+     - Low, figure
+     - Figures from synthesis (546 registers net, cell area up by 9 um²)
+       and utilization from the routed layout.
+     - ``runs/11_first_pass_833.rst``.
+   * - 26
+     - The mutant section still described 1.1's writer ready and reset
+       order.
+     - Low, document
+     - The section is redone from the 2.0 draw.
+     - Sign-off's mutant check on the 2.0 RTL.
+   * - 27
+     - The clock buffer that brought ``u_writer.in_ready_q`` to the mean
+       serves no port path any more and only takes time from its paths.
+     - Low, a cell without function
+     - To be removed from the tree stage with the next layout change; the
+       first 2.0 layout still has it.
+     - Open item in the README.

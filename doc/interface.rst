@@ -495,7 +495,8 @@ Flow control and ordering
   until the beat moves. Ready may fall at any time.
 * Without splits the block takes one leaf of four vertex beats and four
   triangle beats every four cycles, for as long as ``blk_ready`` stays
-  high.
+  high and the output holds no backlog from an earlier stall. While a
+  backlog drains, the input may run slower.
 * Output order is input order, leaf by leaf. Back-pressure on
   ``blk_ready`` stops the input streams once the internal buffers are full
   and never changes the output.
@@ -546,8 +547,14 @@ after ``core_rst_n`` rises, or at most 3 ``ring_clk`` cycles and 10
 ``core_clk`` cycles at 0.833 ns), so within 80 ``core_clk`` cycles after
 the later of the two reset pins rises. The 40 cycles cover together
 resets for core periods of at most 0.909 ns and at least 0.70 ns. A
-core reset alone therefore comes back with the last committed
-configuration; with the ring reset too, with the reset values.
+core reset comes back with the shadow's contents: the last commit, or
+the reset values if a ring reset has come since that commit. A core and
+a ring reset together come back with the reset values. A ring reset
+whose pin falls before ``core_rst_n`` rises, or up to 5 ``core_clk``
+cycles after, counts as together. One whose pin falls later, up to 20 ns
+after ``core_rst_n`` rises, may count either way, depending on the
+phase of the two clocks, so the outcome is free there. One that falls
+later still is a ring reset alone.
 While ``ring_rst_n`` is low ``ring_in_shift`` and ``ring_in_commit`` are
 ignored and ``ring_out_shift`` and ``ring_out_commit`` are low. A ring
 reset alone does not change the configuration the core uses; the next

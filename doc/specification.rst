@@ -251,7 +251,10 @@ writer works from registered state. A read is issued only while one of three
 places is free (the capture register and the two entries), and the place
 that a beat held is given back in the cycle after the beat leaves, when
 ``departed_q`` is set. A read therefore always finds its place, and
-back-pressure never drops a beat. The writer's ready to the packer is low
+back-pressure never drops a beat. Writes come first: a read is not issued
+in a cycle in which a block is taken or its upper half is written, so
+the single-port macros never see a read and a write in one cycle, and a
+read that finds the memories busy simply waits for the next free cycle. The writer's ready to the packer is low
 in a cycle in which a read wants the memories. It is decided a cycle
 ahead, with ``ready_q`` as the guess of whether the output drains.
 
@@ -283,6 +286,10 @@ While ``blk_ready`` is low the input keeps writing until the 128 slots of
 the macros are full. With the input idle, a backlog drains at three beats
 in five cycles, since a place comes back five cycles after its read. The
 single output register with two places drained two beats in four cycles.
+With the input busy, a block's two writes leave two cycles in four to the
+reads, and a waiting read holds the writer's ready low, so after a long
+stall the input can run below one leaf every four cycles until the
+backlog has drained. This is as in releases 1.0 and 1.1.
 
 Configuration ring
 ~~~~~~~~~~~~~~~~~~
@@ -420,8 +427,10 @@ every register-to-register class met once repair had done its work:
      - ``blk_ready`` reaches only a two-entry output queue's read side and
        two registers of its own (`Block writer`_)
      - unchanged, first beat 6 cycles after the block is taken
-     - 545 registers (the second 512-bit entry, 32 copies of the read
-       pointer, control), two clock gates, about 3% of the cell area
+     - 546 registers net (the second 512-bit entry, 32 copies of the
+       read pointer and control, less the four of the old last-bit
+       pipeline) and two clock gates; synthesis gives 34,237 registers
+       and 21,968 um² of cells, against 33,691 and 21,959 um²
    * - Stream inputs into the leaf input's skid registers
      - -17.5 ps (``tri_``, 154 endpoints) and -14.3 ps (``vtx_``, 96), 9
        cells deep, most of them hold cells
@@ -647,16 +656,19 @@ Assertions in the RTL cover the probe latency and the strip former's
 staging schedule. A four-state simulation checks that no control output
 is unknown after reset.
 
-Mutants that no port sequence reveals
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Mutants that survive
+~~~~~~~~~~~~~~~~~~~~
 
-Four mutants of the sign-off draw change no output under any sequence of
-inputs that the interface allows, including resets of the minimum length,
-commits at any cycle, scan shift with ``scan_en`` and ring resets, so no
-test can catch them. A fifth, which broke the writer's queueing while
-``blk_ready`` was low, is caught by the back-pressure runs, which hold
-``blk_ready`` low at the start of their first pass and require at least
-128 blocks inside before the inputs stop.
+On the 2.0 RTL the sign-off draw gives 27 of 30 mutants caught over all
+modules and 17 of 20 in control logic (``make bench-signoff``, the
+function checks of the first 2.0 pass). Six survive. Four change no
+output under any sequence of inputs that the interface allows, including
+resets of the minimum length, commits at any cycle, scan shift with
+``scan_en`` and ring resets, so no test can catch them; they were argued
+in release 1.x and the RTL around them is unchanged. Two can be seen at
+the ports but are not reached by the testbench, which from release 2.0
+is held as it stood at 1.1 and cannot gain a run. They are listed as
+misses.
 
 .. list-table::
    :header-rows: 1
@@ -665,10 +677,20 @@ test can catch them. A fifth, which broke the writer's queueing while
      - Place
      - Change
      - Outcome
-   * - 97 (control)
-     - ``tpk_writer.sv``, ``u_writer.in_ready_q``
-     - ``blk_ready`` inverted as the select between the two next readies
-     - caught by ``test=backpressure``
+   * - 17 (all)
+     - ``tpk_writer.sv``, ``u_writer.room_left``
+     - the 128-slot bound read as 130 when a read goes in the same cycle
+     - visible: the writer could take a block while its 128 slots are
+       full and a read is leaving, and overwrite an unread block. The
+       back-pressure runs fill the writer only while ``blk_ready`` is low,
+       when no read goes, so they never meet that cycle. A miss.
+   * - 107 (control)
+     - ``tpk_cfg.sv``, ``u_cfg.seen_q``
+     - the reload of the last-seen toggle in ``RUN`` lost
+     - visible: after a ring reset alone, following an odd number of
+       commits, the core copies the shadow's reset values. The reset runs
+       follow such a ring reset with a commit or a core reset, which hide
+       it. A miss.
    * - 104 (control)
      - ``tpk_lane.sv``, ``g_lane[2].u_lane.valid_q``
      - reset of the stage valid bits lost
@@ -718,7 +740,7 @@ cycle the register's value is unused, so only the macro's power changes.
 compares the synchronized toggle with ``seen_q``, and ``seen_q`` is only
 ever loaded from the synchronized toggle itself. A core reset puts the
 state machine in ``WAIT_RING``, and no comparison is used before the
-copy at the end of ``SETTLE`` has loaded ``seen_q``, so the reset value
-of ``seen_q`` is never compared. From then on the inversion stands on
+first copy after the settle window has loaded ``seen_q``, so the reset
+value of ``seen_q`` is never compared. From then on the inversion stands on
 both sides of every compare, and each commit is seen in the same cycle
 as in the design.
