@@ -112,8 +112,10 @@ coverage:
 	bash scripts/coverage.sh
 
 # router DRC and the flow's own slack at the end, against the pending list
+ECO_DRC := $(TPK_OUT)/orfs/reports/asap7/lytham_tpk/base/eco_drc.rpt
 check-route:
-	python3 scripts/check_route.py $(TPK_OUT)/orfs/logs/asap7/lytham_tpk/base
+	python3 scripts/check_route.py $(TPK_OUT)/orfs/logs/asap7/lytham_tpk/base \
+	  $$(test -f $(ECO_DRC) && echo --drc-report $(ECO_DRC))
 
 # Vt, utilization of the L and the clock tree of the final DEF; with
 # LAYOUT_SPEF (a sign-off run's parasitics folder) on extracted wires

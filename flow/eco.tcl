@@ -47,6 +47,47 @@ proc tpk_eco::ps {value} {
   format %.1f $value
 }
 
+# Port buffers are kept from repair, so one that drives a long wire to its
+# pin past the slew limit is sized up here, one drive step at a time.
+proc tpk_eco::slow_port_buffers {} {
+  with_output_to_variable text {report_check_types -max_slew -violators}
+  set found {}
+  foreach line [split $text "\n"] {
+    if {![string match "*VIOLATED*" $line]} {
+      continue
+    }
+    set pin [lindex $line 0]
+    if {![regexp {^(.*)/Y$} $pin -> name]} {
+      continue
+    }
+    set inst [[ord::get_db_block] findInst $name]
+    if {$inst ne "NULL" && [$inst isDoNotTouch] && [tpk_ports::is_buffer $inst]} {
+      dict set found $name $inst
+    }
+  }
+  return [dict values $found]
+}
+
+proc tpk_eco::size_up {inst} {
+  set steps {BUFx2 BUFx3 BUFx4 BUFx6f BUFx8 BUFx10 BUFx12f}
+  set master [[$inst getMaster] getName]
+  if {![regexp {^(BUFx[0-9]+f?)_ASAP7_75t_(.)$} $master -> size flavour]} {
+    return 0
+  }
+  set next [lindex $steps [expr {[lsearch -exact $steps $size] + 1}]]
+  if {$next eq ""} {
+    return 0
+  }
+  set new [[ord::get_db] findMaster ${next}_ASAP7_75t_$flavour]
+  if {$new eq "NULL"} {
+    return 0
+  }
+  $inst setDoNotTouch 0
+  $inst swapMaster $new
+  $inst setDoNotTouch 1
+  return 1
+}
+
 proc tpk_eco::snapshot {} {
   set cells {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -61,6 +102,7 @@ proc tpk_eco::run {} {
   variable setup_margin
   set block [ord::get_db_block]
   set file [open [file join $::env(REPORTS_DIR) eco.rpt] w]
+  file delete -force [file join $::env(REPORTS_DIR) eco_drc.rpt]
   set_propagated_clock [all_clocks]
 
   extract eco_before
@@ -70,10 +112,12 @@ proc tpk_eco::run {} {
   source [file join $here port_buffers.tcl]
   set ports [tpk_ports::missing]
   say $file "ports meeting logic without a buffer: [llength $ports] [join $ports]"
+  set slow [slow_port_buffers]
+  say $file "port buffers over the slew limit: [llength $slow] [lmap inst $slow {$inst getName}]"
   set need_hold [expr {$hold < $hold_margin}]
   set need_setup [expr {$setup < $setup_margin}]
-  if {!$need_hold && !$need_setup && ![llength $ports]} {
-    say $file "no change: setup and hold meet the stage's margins ($setup_margin and $hold_margin ps), every port has its buffer"
+  if {!$need_hold && !$need_setup && ![llength $ports] && ![llength $slow]} {
+    say $file "no change: setup and hold meet the stage's margins ($setup_margin and $hold_margin ps), every port has its buffer within the slew limit"
     close $file
     return
   }
@@ -91,6 +135,12 @@ proc tpk_eco::run {} {
   set before [snapshot]
   if {[llength $ports]} {
     tpk_ports::guard
+  }
+  for {set round 0} {$round < 3 && [llength $slow]} {incr round} {
+    foreach inst $slow {
+      size_up $inst
+    }
+    set slow [slow_port_buffers]
   }
   if {$need_hold} {
     repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -verbose
@@ -153,6 +203,8 @@ proc tpk_eco::run {} {
   lassign [slacks] setup hold
   say $file "changed: $added cells added, $resized resized, [dict size $nets] nets routed again"
   say $file "after: worst setup [ps $setup] ps, worst hold [ps $hold] ps (extracted, each corner)"
+  set slow [slow_port_buffers]
+  say $file "after: port buffers over the slew limit: [llength $slow] [lmap inst $slow {$inst getName}]"
   close $file
 }
 
