@@ -6,6 +6,38 @@ one per graphics cluster. The port behaviour is in the interface document
 and the build in the specification; what follows is what the cluster
 around the block has to provide and what it gets.
 
+Release 2.0
+-----------
+
+Release 2.0 is the 1.2 GHz speed grade of the 1.1 block: ``core_clk`` at
+833 ps in function, with 1.1's function, ports and port budgets. The
+cluster's floorplan takes it in place of 1.1 without change. The outline,
+the notch, every pin's place, layer and shape and the pin order are
+1.1's, and the abstract that ``make views`` writes must equal the
+committed ``views/lytham_tpk.lef``, which is release 1.1's (the sign-off
+run's ``rebuilt`` check compares them byte for byte). The 20 macros stand
+where they stood in 1.1.
+
+What the integrator sees differently:
+
+* The core clock is 833 ps. The port budgets are the same absolute times
+  as in 1.1 (410 ps input delay, 455 ps output delay), so the cluster's
+  own paths to and from the block are unchanged.
+* ``blk_ready`` goes only to registers, and no output depends on it in
+  the same cycle. The latency from a block taken inside to its first beat
+  is 6 cycles, as before, and every other latency at the ports is
+  unchanged.
+* After a core reset the readies come back about 50 core cycles after
+  ``core_rst_n`` rises, or 46 core cycles after a later ``ring_rst_n``
+  release (83 in 1.1 at 833 ps, which missed the interface's 80). The
+  power-up minimum of the core reset is 66 core cycles after
+  ``ring_rst_n`` falls, 55 ns at 833 ps.
+* Power rises with the clock; the sign-off run's figure is in the
+  release notes (Lytham-TPK release 2.0).
+
+Scan (16 chains, ``ring_clk`` flops on chain 15), the resets, the
+configuration ring and the supply straps are as in 1.1.
+
 Release 1.1
 -----------
 
