@@ -1,6 +1,10 @@
 include = "signoff/lytham_tpk_1200.limits.toml"
 design = "design.json"
-patience = 3
+# Time-outs are five times the sign-off command's own. The clocks audit of
+# run record 11 (a single-threaded timing session) had not finished after
+# 180 minutes at patience 3, two thirds through its second pass over the
+# ports, on a machine that also ran layout jobs; release 1.1's took 135.
+patience = 5
 
 # the flow's output folder; -D out=FOLDER judges another build
 [vars]
