@@ -114,7 +114,7 @@ orfs-final: orfs-route
 # its parasitics folder). Each corner's constraints and timing model are
 # written in sessions of their own, with only that corner's Liberty loaded.
 VIEWS_DIR := $(TPK_OUT)/views
-VIEWS_SPEF ?= $(BUILD)/signoff/lytham_tpk/parasitics
+VIEWS_SPEF ?= $(BUILD)/signoff/$(LEVEL)/parasitics
 VIEW_CORNERS := ss:slow tt:typical ff:fast
 VIEW_MODES := func shift
 VIEWS_RUN = TPK_VIEWS=$(VIEWS_DIR) TPK_ODB=$(RESULTS)/6_final.odb TPK_SDC=$(SDC) \
