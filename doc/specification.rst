@@ -434,10 +434,14 @@ every register-to-register class met once repair had done its work:
    * - Stream inputs into the leaf input's skid registers
      - -17.5 ps (``tri_``, 154 endpoints) and -14.3 ps (``vtx_``, 96), 9
        cells deep, most of them hold cells
-     - the input registers are clocked ahead of the mean arrival, within
-       the port-skew bar, so that hold needs fewer cells (`Floorplan`_)
+     - none in the end. The plan was to clock the input registers ahead
+       of the mean arrival, within the port-skew bar, so that hold needs
+       fewer cells; two trials broke the bar at SS before they removed
+       the cells at FF (``runs/12_input_lead.rst``). With ``blk_ready``
+       off the writer's clock gate the routed layout met setup here
+       without a lead (``runs/11_first_pass_833.rst``)
      - unchanged
-     - no register; fewer hold cells
+     - none; 3,429 hold cells stay behind the leaf input
    * - Lanes (subtract, multiplier) and the leaf input's fan-out into them
      - met; +5.0 ps worst within a unit, +10.9 ps across units
      - none
@@ -564,9 +568,10 @@ power grid has rails on M1 and M2, straps on M5 and M6 (over the macros
 too, meeting their M4 supply pins), and a mesh on M8 and M9 that brings
 the supply in; M8 and M9 carry no signals. Static drop is limited to 3%
 per rail. The limits state 3 mW per 256x64 macro and 5 mW per 256x128
-macro, but the power check takes the macros' power from their typical
-Liberty on the workload, which gave 139.3 mW for the 20 of them in the
-1.0 release run (an estimate).
+macro, 76.0 mW for the 20 of them, and the power check adds these to the
+power that the macros' typical Liberty gives on the workload (63.3 mW in
+the 1.1 release run, 68.8 mW in the 2.0 runs at 833 ps): 139.3 mW and
+144.8 mW of macro power, both estimates.
 
 The clock enters at the middle of the west edge. The tree is built for
 the registers alone; then each macro's clock pin is hung on it behind a

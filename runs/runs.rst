@@ -123,6 +123,36 @@ router's count of overflowed edges before its repair.
      - 0
      - 143,298 (ECO), 143,578 (1.0)
      - 26,247 (ECO), 26,240 (1.0)
+   * - ``10_baseline_833`` (1.1's function at 833 ps)
+     - bc5b072
+     - final (GDS) with the ECO stage, no sign-off
+     - -53.2 (class report on the flow's extraction)
+     - -1,552
+     - +12.7
+     - not counted
+     - 0 router violations
+     - 145,765
+     - not counted
+   * - ``11_first_pass_833`` (``make signoff`` on 4059422)
+     - 4059422
+     - final (GDS), sign-off (FAIL: electrical; clocks, sdc, constrained and exceptions timed out)
+     - +7.2 (on the ECO layout of b147c70)
+     - 0
+     - +8.0 (the same)
+     - not counted
+     - 0
+     - 145,357
+     - 26,470
+   * - ``12_input_lead``, two trials of an early clock for the stream inputs
+     - d4005b7
+     - clock tree, with repair
+     - -108.5 (trial B, ``blk_ready`` of the 1.1 RTL)
+     - -11,257
+     - not timed
+     - not routed
+     - not routed
+     - 145,765
+     - not counted
 
 Records: ``01_first_synthesis.rst`` (cell count per unit and the lane
 count), ``02_first_placement.rst``, ``03_placed_timing.rst``, ``04_placement_repair.rst``,
@@ -130,7 +160,10 @@ count), ``02_first_placement.rst``, ``03_placed_timing.rst``, ``04_placement_rep
 ``07_closure.rst`` (the outline at RTL freeze, the closure by class and
 the release run), ``08_ci_rehearsal.rst`` (a failed mutant check from
 a threaded RTL read), ``09_eco_merge_off.rst`` (release 1.1, format bit
-2 as an ECO), ``vt_report.rst``. The sign-off command's recorded figures
+2 as an ECO), ``10_baseline_833.rst`` (release 1.1's function at the
+1.2 GHz clock, by class), ``11_first_pass_833.rst`` (the first 2.0 layout
+and sign-off run), ``12_input_lead.rst`` (the early clock for the stream
+inputs, not adopted), ``vt_report.rst``. The sign-off command's recorded figures
 are in ``signoff.csv``: ``lytham_tpk`` from the 1.0 release run and
 ``lytham_tpk_eco1`` from the first 1.1 release run; the second one
 compared its figures with them.
