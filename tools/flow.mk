@@ -102,8 +102,27 @@ orfs-cts: orfs-place
 orfs-route: orfs-cts
 	$(ORFS_MAKE) route
 
+# KLayout's technology file, which the GDS merge reads, names the LEFs by
+# paths relative to the result folder. Made in another build folder (a
+# copied or moved build), they point nowhere, and the merge then writes
+# every standard cell as an empty box with only a warning. Such a file is
+# made again, and a merge log that names a missing LEF fails the stage.
+ORFS_OBJECTS = $(TPK_OUT)/orfs/objects/asap7/lytham_tpk/base
 orfs-final: orfs-route
+	@lyt=$(ORFS_OBJECTS)/klayout.lyt; \
+	if [ -f $$lyt ]; then \
+	  for lef in $$(sed -n 's|.*<lef-files>\([^<]*\)</lef-files>.*|\1|p' $$lyt); do \
+	    if [ ! -f $(RESULTS)/$$lef ]; then \
+	      echo "final: $$lyt names $$lef, which is not there from $(RESULTS); made again"; \
+	      rm -f $$lyt; break; \
+	    fi; \
+	  done; \
+	fi
 	$(ORFS_MAKE) finish
+	@if grep -q "not found in LEF" $(ORFS_LOGS)/6_1_merge.log; then \
+	  grep -m3 "not found in LEF" $(ORFS_LOGS)/6_1_merge.log; \
+	  echo "final: the GDS merge missed cells' LEFs (above)" >&2; exit 1; \
+	fi
 	$(call write_def,6_final.odb,$(TPK_OUT)/final/lytham_tpk.def)
 	cp $(RESULTS)/6_final.gds $(TPK_OUT)/final/lytham_tpk.gds
 
