@@ -111,7 +111,7 @@ ORFS_OBJECTS = $(TPK_OUT)/orfs/objects/asap7/lytham_tpk/base
 orfs-final: orfs-route
 	@lyt=$(ORFS_OBJECTS)/klayout.lyt; \
 	if [ -f $$lyt ]; then \
-	  for lef in $$(sed -n 's|.*<lef-files>\([^<]*\)</lef-files>.*|\1|p' $$lyt); do \
+	  for lef in $$(grep -o '<lef-files>[^<]*' $$lyt | sed 's|<lef-files>||'); do \
 	    if [ ! -f $(RESULTS)/$$lef ]; then \
 	      echo "final: $$lyt names $$lef, which is not there from $(RESULTS); made again"; \
 	      rm -f $$lyt; break; \
