@@ -430,7 +430,8 @@ Estimates
 
 The fakeram macros have typical-only timing and power views, so paths
 through them are timed with the typical view and 10% derates at every
-corner, and their power (139.3 mW of the 217.7 mW) and the drop it causes
-come from that typical Liberty on the workload's activity. The drop is fed
+corner, and their power and the drop it causes are estimates: the power
+check adds the limits' stated 3 mW and 5 mW a macro to what the typical
+Liberty gives on the workload's activity. The drop is fed
 over the M9 straps, not from real bump positions, and the cluster's own
 drop comes on top.

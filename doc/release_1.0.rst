@@ -94,7 +94,8 @@ of the plan or weaknesses remain:
   20,000 random cycles; the equiv check proved the netlist in full.
 * Four surviving mutants are argued, not proved, to change no output.
 * Paths through the macros, the power and the IR drop rest on the
-  fakeram's typical-only views (the macros' 139.3 mW of the 217.7 mW come
-  from their typical Liberty on the workload); the drop is fed over the
+  fakeram's typical-only views (the macros' 139.3 mW of the 217.7 mW are
+  63.3 mW from their typical Liberty on the workload and the limits'
+  stated 3 mW and 5 mW each, 76.0 mW, which the power check adds); the drop is fed over the
   M9 straps, not real bump positions.
 * No metal fill, and no power recovery on the LVT cells.

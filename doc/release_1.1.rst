@@ -103,11 +103,15 @@ and was run again on its own.
 Power
 -----
 
-Both runs split the 217.7 mW the same way: 139.3 mW in the 20 macros, from
-the fakeram's typical Liberty on the workload (an estimate), 15.1 mW in the
-clock tree, 36.1 mW in registers, 27.2 mW in combinational logic and
-2.6 mW of leakage. The 1.0 documents said that the macros counted by a
-stated 3 mW and 5 mW each; that was wrong, and they now give this split.
+Both runs split the 217.7 mW the same way: 139.3 mW in the 20 macros, 15.1 mW
+in the clock tree, 36.1 mW in registers, 27.2 mW in combinational logic and
+2.6 mW of leakage. The macros' share is an estimate made of two parts that
+the power check adds: 63.3 mW from the fakeram's typical Liberty on the
+workload, and the limits' stated 3 mW per 256x64 and 5 mW per 256x128
+macro, 76.0 mW for the twelve and eight of them. (Earlier versions of
+these notes named only one part or the other; the sum of the power
+check's instance table, 141.7 mW, and its total, 217.7 mW, differ by
+exactly the 76.0 mW.)
 
 For the integrator
 ------------------

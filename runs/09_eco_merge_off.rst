@@ -315,7 +315,10 @@ netlist) all passed, but not in one uninterrupted ``make signoff``; the
 run on ``a4e2b50`` above is that run.
 
 A note on power: run record 06 said the macros counted "by their stated 3
-and 5 mW". That was wrong. The power check takes the macros' power from
-the fakeram's typical Liberty on the workload: 139.3 mW of the 217.7 mW,
+and 5 mW", and this note first said that was wrong and that the power
+check takes them from the fakeram's typical Liberty alone. Both were half
+right: the check adds the limits' stated 76.0 mW to the 63.3 mW that the
+typical Liberty gives on the workload (the instance table sums to
+141.7 mW against the check's 217.7 mW). The macros take 139.3 mW of the 217.7 mW,
 next to 15.1 mW in the clock tree, 36.1 mW in registers, 27.2 mW in
 combinational logic and 2.6 mW of leakage (both release runs).
