@@ -63,7 +63,7 @@ Views
 ``build/lytham_tpk/views/``. It never rebuilds the layout. It needs the
 routed database and the final GDS (``make final``) and the parasitics of a
 sign-off run on the same layout, which ``make signoff`` leaves in
-``build/signoff/lytham_tpk/parasitics/``. ``VIEWS_SPEF`` names another
+``build/signoff/lytham_tpk_1200/parasitics/``. ``VIEWS_SPEF`` names another
 parasitics folder, with ``SS.spef``, ``TT.spef`` and ``FF.spef`` in it.
 The target stops with an error when any of these is missing. Every view
 follows the database, so the outline, the notch and the figures below
@@ -230,7 +230,7 @@ that arrival as figures and source nothing.
      - ``ring_clk`` period
      - ``scan_en``
    * - ``func`` (the default)
-     - 909 ps
+     - 833 ps in release 2.0 (909 ps in 1.0 and 1.1)
      - 10 ns
      - held at 0
    * - ``shift``
@@ -349,8 +349,8 @@ Scan
 
 Scan shift runs at 100 MHz on both clocks with ``scan_en`` high (mode
 ``shift``). There are 16 chains, ``scan_in[i]`` to ``scan_out[i]``: chains
-0 to 14 hold 2,238 or 2,239 ``core_clk`` flops each, and chain 15 the 110
-``ring_clk`` flops. Chains are built from SDFH flops, whose inverted output
+0 to 14 hold 2,255 to 2,297 ``core_clk`` flops each in release 2.0 (34,127
+in all; 2,238 or 2,239 in 1.x), and chain 15 the 110 ``ring_clk`` flops. Chains are built from SDFH flops, whose inverted output
 makes each chain invert at every stage, so patterns must be computed on the
 stitched netlist (``lytham_tpk.v``). Every chain is shifted through in
 simulation on the final netlist (``make scan-shift``).

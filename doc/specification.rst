@@ -468,6 +468,13 @@ every register-to-register class met once repair had done its work:
        core reset (unchanged)
      - none
 
+The 2.0 RTL froze at ``fc829db``, the merge of the writer's registered
+ready: with it, placement after repair came within 5.2 ps of the period
+at SS (one packer macro's write enable), against the 41.7 ps (5%) that the
+plan allowed, and the routed layout met setup and hold
+(``runs/11_first_pass_833.rst``). No RTL file has changed since; a later
+change needs a reason from a report, a review or a failing test.
+
 A register stage in the lanes' multipliers, or a register in front of the
 lanes' fan-out, would each cost a cycle of latency and about 600
 registers, and no run has asked for them. They stay the first options if
