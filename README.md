@@ -139,7 +139,7 @@ command's timing is already the flat timing of the whole block.
 
 ## Open items
 
-- Not signed off. The first whole sign-off run (`4059422`) failed clocks, electrical, sdc, constrained and exceptions. Electrical (two scan output buffers over the slew limit) is fixed by the ECO stage of `b147c70`, and electrical and slack pass on that layout. The clocks, sdc, constrained and exceptions failures were not read before this landing and are the next work.
+- Not signed off at this commit's writing. The first whole sign-off run (`4059422`) reported clocks, sdc, constrained and exceptions as errors: all four are read from one single-threaded timing audit, which had not finished within its 180-minute time-out (it had traced the ports once and two thirds of them a second time), on a machine that also ran layout jobs. The configuration now has `patience = 5`. Electrical (two scan output buffers over the slew limit) is fixed by the ECO stage of `b147c70`. A release run on `c83863e` is under way.
 - The pending list is `tb/pending` (the sign-off command accepts one list, and the locked one is there).
 - Mutant survivors 17 (writer's slot bound) and 107 (the toggle reload after a ring reset) are visible at the ports; the locked bench does not reach them.
 - An earlier probe reported that the locked bench's reset runs failed on a few seeds outside the listed ones (a commit pause not cleared after a rewind), but did not record the seeds or the RTL it ran on. On the 2.0 RTL at 0.833 ns (`scripts/run_bench.sh` with `+seed=N`), `resets` with seeds 3 to 300, `commits` with seeds 3 to 150, and `backpressure` and `flip` with seeds 3 to 40 all passed (498 runs); the report is not reproduced, and stays listed until the seeds are known.
