@@ -32,8 +32,14 @@ What the integrator sees differently:
   release (83 in 1.1 at 833 ps, which missed the interface's 80). The
   power-up minimum of the core reset is 66 core cycles after
   ``ring_rst_n`` falls, 55 ns at 833 ps.
-* Power rises with the clock; the sign-off run's figure is in the
-  release notes (Lytham-TPK release 2.0).
+* Power rises with the clock: 229.0 mW at TT on the workload, against
+  217.7 mW in 1.1 (the release notes, Lytham-TPK release 2.0, give the
+  split; the macros' 144.8 mW are an estimate).
+* The views' figures change with the layout. In 2.0 ``core_clk`` to
+  ``blk_valid`` reads 574.7, 407.9 and 312.6 ps at SS, TT and FF, and the
+  mean ``core_clk`` arrival early and late is 381.9 and 448.3 ps at SS,
+  275.5 and 321.9 ps at TT, 214.7 and 249.8 ps at FF (the figures in the
+  Views and Constraints sections below are 1.x's).
 
 Scan (16 chains, ``ring_clk`` flops on chain 15), the resets, the
 configuration ring and the supply straps are as in 1.1.
@@ -365,10 +371,11 @@ every M9 strap from above (M8 and M9 carry no signal of ours). Static
 drop is limited to 3% of the supply within the block, which leaves the
 cluster's own grid its share of the chip's budget; sign-off measured
 1.67% on ``VDD`` (11.7 mV) and 1.59% on ``VSS`` with the grid fed over the
-M9 straps. The block draws 217.7 mW at TT on the sustained workload. The
-power check of the release run splits it as below. The macros' share comes
-from the fakeram's typical-only Liberty on the workload's activity, so it is
-an estimate.
+M9 straps (1.75% and 1.66% in 2.0). In release 1.1 the block drew 217.7 mW
+at TT on the sustained workload, split as below; release 2.0 draws
+229.0 mW (section Release 2.0). The macros' share is an estimate: the power check adds the limits'
+stated 3 mW and 5 mW a macro (76.0 mW) to what the fakeram's typical-only
+Liberty gives on the workload's activity.
 
 .. list-table::
    :header-rows: 1

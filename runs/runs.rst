@@ -153,6 +153,26 @@ router's count of overflowed edges before its repair.
      - not routed
      - 145,765
      - not counted
+   * - ``13_hold_buffers``, the platform's hold buffers freed at the tree stage
+     - fc829db (flow of f247050 and one line)
+     - final (GDS) with the ECO stage, no sign-off
+     - +2.2 (the ECO stage's extraction)
+     - 0
+     - +6.3
+     - not counted
+     - 0
+     - 145,357
+     - not counted
+   * - ``14_release_2_0``, release run (``make signoff`` on c83863e)
+     - fc829db
+     - final (GDS) with the ECO stage, sign-off PASS
+     - +7.2
+     - 0
+     - +8.0
+     - not counted
+     - 0
+     - 145,357
+     - 26,470
 
 Records: ``01_first_synthesis.rst`` (cell count per unit and the lane
 count), ``02_first_placement.rst``, ``03_placed_timing.rst``, ``04_placement_repair.rst``,
@@ -163,7 +183,10 @@ a threaded RTL read), ``09_eco_merge_off.rst`` (release 1.1, format bit
 2 as an ECO), ``10_baseline_833.rst`` (release 1.1's function at the
 1.2 GHz clock, by class), ``11_first_pass_833.rst`` (the first 2.0 layout
 and sign-off run), ``12_input_lead.rst`` (the early clock for the stream
-inputs, not adopted), ``vt_report.rst``. The sign-off command's recorded figures
+inputs, not adopted), ``13_hold_buffers.rst`` (hold repair with the
+platform's hold buffers, not adopted), ``14_release_2_0.rst`` (the 2.0
+release run), ``vt_report.rst``. The sign-off command's recorded figures
 are in ``signoff.csv``: ``lytham_tpk`` from the 1.0 release run and
-``lytham_tpk_eco1`` from the first 1.1 release run; the second one
-compared its figures with them.
+``lytham_tpk_eco1`` from the first 1.1 release run, whose second one
+compared its figures with them; ``lytham_tpk_1200`` from the 2.0 release
+run.

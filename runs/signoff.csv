@@ -19,11 +19,15 @@ lytham_tpk_1200,bench_cycles_per_leaf,4
 lytham_tpk_1200,cell_area_um2,26469.8
 lytham_tpk_1200,core_area_um2,84025.6
 lytham_tpk_1200,die_area_um2,84025.6
-lytham_tpk_1200,hold_slack_ns,0.008354
+lytham_tpk_1200,excepted_endpoints,208
+lytham_tpk_1200,exceptions,12
+lytham_tpk_1200,hold_slack_ns,0.007999
+lytham_tpk_1200,max_delays_ns,0.833
 lytham_tpk_1200,period_ns,0.833
-lytham_tpk_1200,power_mw,228.975
+lytham_tpk_1200,power_mw,228.976
 lytham_tpk_1200,setup_slack_ns,0.007185
 lytham_tpk_1200,synth_cells,145357
+lytham_tpk_1200,timed_endpoints,141600
 lytham_tpk_1200,wire_length_um,1.38918e+06
 lytham_tpk_eco1,bench_cycles,1095
 lytham_tpk_eco1,bench_cycles_per_leaf,4

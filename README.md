@@ -18,7 +18,7 @@ L-shaped outline. Main holds release 2.0, the 1.2 GHz speed grade of the
 | --- | --- | --- | --- | --- | --- |
 | 1.0 | 1.1 GHz | `050819c` | `signoff/lytham_tpk.toml` at that commit | SIGNOFF PASS | `runs/07_closure.rst` |
 | 1.1 | 1.1 GHz | `a4e2b50` | `signoff/lytham_tpk_eco1.toml` at that commit | SIGNOFF PASS | `runs/09_eco_merge_off.rst` |
-| 2.0 | 1.2 GHz | main | `signoff/lytham_tpk_1200.toml` | **not signed off**: SIGNOFF FAIL on `4059422` (failed: clocks, electrical, sdc, constrained, exceptions; 24 passed); the electrical fix is in, the others are not yet diagnosed | `runs/11_first_pass_833.rst` |
+| 2.0 | 1.2 GHz | `c83863e` (main carries documents since) | `signoff/lytham_tpk_1200.toml` | SIGNOFF PASS (29 passed) | `runs/14_release_2_0.rst` |
 
 `make release RELEASE=1.0` (or 1.1, 2.0) rebuilds a release from its own
 commit in a worktree under `build/release-RELEASE/` and runs its `make
@@ -37,34 +37,35 @@ section "Changes for 1.2 GHz" gives each class and its fix.
 
 ## Targets and results
 
-The 1.1 column is from its release run on `a4e2b50`; the 2.0 column is
-from the first 2.0 sign-off run on commit `4059422` (`make signoff` with
-`-j 6 --record`, `runs/11_first_pass_833.rst`) unless the row names
+The 1.1 column is from its release run on `a4e2b50`. The 2.0 column is
+from the 2.0 release run, `make signoff` with `-j 6 --record` on a clean
+clone of `c83863e` (`runs/14_release_2_0.rst`), unless the row names
 another run. `runs/signoff.csv` has the recorded figures.
 
-| Target | Specification | 1.1 (`a4e2b50`) | 2.0 |
+| Target | Specification | 1.1 (`a4e2b50`) | 2.0 (`c83863e`) |
 | --- | --- | --- | --- |
-| Core clock, SS 0.63 V 100 C | 909 ps in 1.x, 833 ps in 2.0, 27 ps uncertainty, 5% OCV | worst setup slack +5.2 ps | +7.2 ps (sign-off slack check on the layout of `b147c70`, below) |
-| Hold, both modes | no violation at any corner | +6.2 ps at FF | +8.0 ps (the same check) |
-| Electrical | slew, capacitance, a buffer at every switching port | 13 of 13 | 11 of 13 on `4059422` (two scan output buffers at 349 and 326 ps against 320 ps); 13 of 13 on the ECO layout of `b147c70` |
-| Clock tree | clock slew at most 60 ps, port registers within 5% of the period of the mean | slew 28.4 ps, port skew 16.6 ps | the sign-off clocks check failed on `4059422` (not yet read); insertion 390 to 441 ps, skew 52 ps at SS (`make layout-report`) |
-| Hold cells | about 5,000 | 7,371 | 7,510 (3,429 behind the leaf input, 1,291 at macro inputs), `make closure-report` on the ECO layout; over the plan, as in 1.x |
+| Core clock, SS 0.63 V 100 C | 909 ps in 1.x, 833 ps in 2.0, 27 ps uncertainty, 5% OCV | worst setup slack +5.2 ps | worst setup slack +7.2 ps (`blk_ready` into the writer's queue head) |
+| Hold, both modes | no violation at any corner | +6.2 ps at FF | +8.0 ps at FF (`vtx_data[472]` into the leaf input), +17.3 ps at SS |
+| Electrical | slew, capacitance, a buffer at every switching port | 13 of 13 | 13 of 13 (the scan outputs of chains 1 and 2 sized up by the ECO stage) |
+| Clock tree | clock slew at most 60 ps, port registers within 5% of the period of the mean | slew 28.4 ps, port skew 16.6 ps | 16 of 16: clock slew 34.3 ps, port skew 17.6 ps at SS against 41.7 ps; insertion 390 to 441 ps, skew 52 ps at SS (`make layout-report`) |
+| Constraints | every port and endpoint constrained, exceptions with their reasons | pass | pass: sdc 21 of 21, constrained 19 of 19 (141,600 timed endpoints), exceptions 3 of 3 (12 exceptions, each with its reason, 208 endpoints) |
+| Hold cells | about 5,000 | 7,371 | 7,510 (3,429 behind the leaf input, 680 behind the scan inputs), `make closure-report`; over the plan. Three attempts are recorded: two early-clock trials (`runs/12_input_lead.rst`) and the platform's hold buffers (`runs/13_hold_buffers.rst`, 5,225 cells at +2.2 ps of setup, not in 2.0) |
 | Throughput without splits | one leaf every 4 cycles | 4.00 cycles per leaf | 4.00 |
 | Testbench | every run passes, under 40 s | 12 of 12 and the 4 runs of bit 2 | 16 of 16 against the locked 1.1 bench at 0.833 ns |
 | Coverage | 90% of lines and branches | 99.9%, 99.9% | 99.9%, 99.9% |
 | Mutants | 85% (all), 70% (control) | 93%, 90% | 90% (27 of 30), 85% (17 of 20); survivors 17 and 107 visible at the ports (open items) |
 | Gate-level bench | synthesized and final netlists | 24 of 24 | 24 of 24 |
-| Equivalence | final netlist equal to the RTL | proved; rtl check all but 10 points | proved; rtl check all but 6 of 105,250 points, settled on 20,000 random cycles |
-| Routing | signals on M1 to M7, no violation | 0 router violations, DRC and LVS pass | 0 router violations (flow and ECO), DRC and LVS pass |
+| Equivalence | final netlist equal to the RTL | proved; rtl check all but 10 points | proved against the synthesized netlist; against the RTL all but 6 of 34,238 register next states, which 64 random runs of 20,000 cycles settled |
+| Routing | signals on M1 to M7, no violation | 0 router violations, DRC and LVS pass | 0 router violations, DRC and LVS pass |
 | Static IR drop | 3% per rail | 1.67% VDD, 1.59% VSS | 1.75% VDD, 1.66% VSS |
-| Power | reported | 217.7 mW at TT on the workload | 153.0 mW at TT on the workload, the sum of the power check's instance table in run 11: 68.8 mW in the macros, which this run's power check counts at about the specification's 3 mW and 5 mW each (the 1.x runs took 139.3 mW from their typical Liberty, so the totals do not compare), 15.9 mW in the clock tree, 39.2 mW in registers, 29.1 mW in other logic, 2.6 mW of it leakage |
-| Outline | box at most 84,300 um², 1.1's outline, pins and abstract | 84,026 um² | the same outline; abstract equal to 1.1's byte for byte (rebuilt check) |
-| Utilization of the L after macros and halos | 62% at routing | 61.5% | 62.0% (`make layout-report` on the ECO layout) |
+| Power | reported | 217.7 mW at TT on the workload at 909 ps | 229.0 mW at TT on the workload at 833 ps: 144.8 mW in the macros (an estimate: 68.8 mW from their typical Liberty and the limits' stated 76.0 mW, which the power check adds), 15.9 mW clock tree, 39.2 mW registers, 29.1 mW other logic, 2.6 mW of it leakage; 268.1 nJ for the workload against 274.0 nJ in 1.1 |
+| Outline | box at most 84,300 um², 1.1's outline, pins and abstract | 84,026 um² | 84,026 um², the same outline; abstract equal to 1.1's byte for byte (sign-off's rebuilt check) |
+| Utilization of the L after macros and halos | 62% at routing | 61.5% | 62.0% (`make layout-report`) |
 | Size | about 150,000 synthesized cells | 143,298 synthesized | 145,357 synthesized (34,237 registers), 166,864 placed instances without fill, decap and taps |
 | Vt | RVT and LVT only, zero SLVT | 0 SLVT, LVT 15.3% of the logic area | 0 SLVT, LVT 15.2% |
-| Scan | full scan, 16 chains, no mixed clocks | 33,692 flops in 16 chains | 16 chains, each shifted through on the final netlist (`make scan-shift` in CI) |
+| Scan | full scan, 16 chains, no mixed clocks | 33,692 flops in 16 chains | 34,237 flops in 16 chains, each shifted through on the final netlist (`make scan-shift`) |
 | Reset | no control output unknown after reset | pass | RTL and final netlist pass |
-| Hand-off views | abstract, netlists, parasitics, constraints, timing models | written and checked | abstract written and equal to 1.1's; the other views were not written for 2.0 yet |
+| Hand-off views | abstract, netlists, parasitics, constraints, timing models | written and checked | written by `make views` from the release run's database and parasitics and checked (75 checks pass in 620 s); the abstract equals 1.1's; `core_clk` to `blk_valid` 574.7, 407.9 and 312.6 ps at SS, TT and FF |
 
 ## Using it
 
@@ -139,9 +140,11 @@ command's timing is already the flat timing of the whole block.
 
 ## Open items
 
-- Not signed off at this commit's writing. The first whole sign-off run (`4059422`) reported clocks, sdc, constrained and exceptions as errors: all four are read from one single-threaded timing audit, which had not finished within its 180-minute time-out (it had traced the ports once and two thirds of them a second time), on a machine that also ran layout jobs. The configuration now has `patience = 5`. Electrical (two scan output buffers over the slew limit) is fixed by the ECO stage of `b147c70`. A release run on `c83863e` is under way.
-- The pending list is `tb/pending` (the sign-off command accepts one list, and the locked one is there).
+- The pending list is `tb/pending` (the sign-off command accepts one list, and the locked one is there); it holds only the locked `*` row, since no check failed.
+- Hold cells number 7,510 against the planned 5,000. Three attempts are recorded: two early-clock trials broke the port-skew bar at SS before they removed the cells at FF (`runs/12_input_lead.rst`), and the platform's hold buffers gave 5,225 cells with 2.2 ps of setup left at the flow's extraction (`runs/13_hold_buffers.rst`), not taken into 2.0.
+- The writer's ready register still has the clock buffer that brought it to the mean arrival while it took `blk_ready` (design review case 27); it is obsolete and goes at the next layout change.
+- Setup margin at SS is 7.2 ps (`blk_ready` into the writer's queue head) and hold margin at FF 8.0 ps (a stream input).
 - Mutant survivors 17 (writer's slot bound) and 107 (the toggle reload after a ring reset) are visible at the ports; the locked bench does not reach them.
 - An earlier probe reported that the locked bench's reset runs failed on a few seeds outside the listed ones (a commit pause not cleared after a rewind), but did not record the seeds or the RTL it ran on. On the 2.0 RTL at 0.833 ns (`scripts/run_bench.sh` with `+seed=N`), `resets` with seeds 3 to 300, `commits` with seeds 3 to 150, and `backpressure` and `flip` with seeds 3 to 40 all passed (498 runs); the report is not reproduced, and stays listed until the seeds are known.
-- The early clock for the stream input registers was not adopted; the writer's ready register still has its old clock buffer (design review case 27).
-- Hold cells number 7,510 against the planned 5,000. The 2.0 hand-off views other than the abstract were not written.
+- The macros' timing and power views are typical only, so paths through them, their power and the IR drop are estimates.
+- `make release RELEASE=1.0|1.1` has not been run; the 2.0 release run is the `make signoff` of run record 14.
