@@ -192,9 +192,10 @@ view has supplies.
 - Each timing model must be readable, give every output an arc from its
   clock and every other input setup and hold arcs (none for ``scan_en``,
   which is held, and no hold for the two resets), and the fast model's
-  clock-to-output must be below the slow one's. On the current layout,
-  ``core_clk`` to ``blk_valid`` reads 587.17 ps at SS, 416.93 ps at TT and
-  320.23 ps at FF, at the first point of each table.
+  clock-to-output must be below the slow one's. On the 2.0 layout
+  (release run, run record 14), ``core_clk`` to ``blk_valid`` reads
+  574.7 ps at SS, 407.9 ps at TT and 312.6 ps at FF, at the first point of
+  each table (587.2, 416.9 and 320.2 ps in 1.x).
 - Both netlists must hold the layout's cells, the first none of the fill,
   tap and decap cells.
 - The GDS must be the final GDS, with one top cell of the die's size and
@@ -254,8 +255,8 @@ of 0 from that arrival, so the cluster must deliver its inputs no earlier
 than its own flops launch them at the block's mean arrival, and must keep
 the block's outputs at least until that edge. The timing models give the
 clock-to-output and setup of every port at each corner; for example
-``core_clk`` to ``blk_valid`` is 587 ps at SS, 417 ps at TT and 320 ps at FF
-at the first point of its table.
+``core_clk`` to ``blk_valid`` is 574.7 ps at SS, 407.9 ps at TT and 312.6 ps
+at FF at the first point of its table in release 2.0.
 
 Placement
 ---------
