@@ -201,7 +201,10 @@ equivalence: final
 RELEASE ?= 2.0
 RELEASE_COMMIT_1.0 := 050819c
 RELEASE_COMMIT_1.1 := a4e2b50
-RELEASE_COMMIT_2.0 := HEAD
+# 2.0's release run was made on c83863e; 8476750 has the same design,
+# flow and sign-off files and the figures that run recorded in
+# runs/signoff.csv, which the rebuild's record check compares with.
+RELEASE_COMMIT_2.0 := 8476750
 RELEASE_TREE := $(BUILD)/release-$(RELEASE)
 RELEASE_TARGET_1.0 := signoff
 RELEASE_TARGET_1.1 := signoff

@@ -173,6 +173,16 @@ router's count of overflowed edges before its repair.
      - 0
      - 145,357
      - 26,470
+   * - ``15_release_rebuilds``, the 1.0 and 1.1 layouts from their release commits
+     - 050819c and a4e2b50
+     - final (GDS) with the ECO stage; final DEF equal to the release runs'
+     - +5.6 (1.1's ECO stage, extracted)
+     - 0
+     - +10.8
+     - not counted
+     - 0
+     - not counted
+     - not counted
 
 Records: ``01_first_synthesis.rst`` (cell count per unit and the lane
 count), ``02_first_placement.rst``, ``03_placed_timing.rst``, ``04_placement_repair.rst``,
@@ -185,7 +195,8 @@ a threaded RTL read), ``09_eco_merge_off.rst`` (release 1.1, format bit
 and sign-off run), ``12_input_lead.rst`` (the early clock for the stream
 inputs, not adopted), ``13_hold_buffers.rst`` (hold repair with the
 platform's hold buffers, not adopted), ``14_release_2_0.rst`` (the 2.0
-release run), ``vt_report.rst``. The sign-off command's recorded figures
+release run), ``15_release_rebuilds.rst`` (the 1.0 and 1.1 layouts
+rebuilt from their release commits), ``vt_report.rst``. The sign-off command's recorded figures
 are in ``signoff.csv``: ``lytham_tpk`` from the 1.0 release run and
 ``lytham_tpk_eco1`` from the first 1.1 release run, whose second one
 compared its figures with them; ``lytham_tpk_1200`` from the 2.0 release

@@ -26,7 +26,11 @@ signoff` there. It is not run in CI. Note that the sign-off command's lock
 check reads the locked files beside the project, which now hold 2.0's
 limits and the 1.1 testbench, so a 1.x rebuild reads the lock as it stood
 at its release only where the locked files are laid out as they were then;
-elsewhere its lock check does not match.
+elsewhere its lock check does not match. The layout half was run for 1.0
+and 1.1 in such worktrees (`runs/15_release_rebuilds.rst`): both final
+DEF files came out byte for byte equal to their release runs'. A 2.0
+rebuild checks out `8476750`, which has `c83863e`'s design, flow and
+sign-off files and the figures its release run recorded.
 
 Release 2.0 keeps 1.1's function (format bit 2, which turns merging off,
 is now part of the RTL, the model and the cases) and changes what a run of
@@ -82,9 +86,10 @@ design, the sign-off command's early checks, the route check (no router
 DRC violation and no negative slack that the pending list does not name),
 the equivalence check of the final netlist against the RTL, the scan
 shift simulation and the four-state reset check of the final netlist.
-`.ci/run` installs what it needs and calls it. A rehearsal from a clean
-clone of `3b3cf38`, with an empty home folder and only the system paths,
-passed in 37 minutes while a sign-off run shared the machine.
+`.ci/run` installs what it needs and calls it. CI's run on the landing of
+`8476750` passed in 1,881 s (31 minutes); a rehearsal from a clean clone
+of `3b3cf38`, with an empty home folder and only the system paths, passed
+in 37 minutes while a sign-off run shared the machine.
 
 The whole sign-off run and the project's own checks:
 
@@ -147,4 +152,4 @@ command's timing is already the flat timing of the whole block.
 - Mutant survivors 17 (writer's slot bound) and 107 (the toggle reload after a ring reset) are visible at the ports; the locked bench does not reach them.
 - An earlier probe reported that the locked bench's reset runs failed on a few seeds outside the listed ones (a commit pause not cleared after a rewind), but did not record the seeds or the RTL it ran on. On the 2.0 RTL at 0.833 ns (`scripts/run_bench.sh` with `+seed=N`), `resets` with seeds 3 to 300, `commits` with seeds 3 to 150, and `backpressure` and `flip` with seeds 3 to 40 all passed (498 runs); the report is not reproduced, and stays listed until the seeds are known.
 - The macros' timing and power views are typical only, so paths through them, their power and the IR drop are estimates.
-- `make release RELEASE=1.0|1.1` has not been run; the 2.0 release run is the `make signoff` of run record 14.
+- `make release RELEASE=1.0|1.1` has not been run whole: its sign-off half would read the 2.0 lock. Its layout half gave both releases' final DEF files byte for byte (`runs/15_release_rebuilds.rst`); the 2.0 release run is the `make signoff` of run record 14.
