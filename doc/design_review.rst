@@ -234,6 +234,9 @@ named here is a testbench run (``+test=NAME``) or a flow run recorded in
      - The clock buffer that brought ``u_writer.in_ready_q`` to the mean
        serves no port path any more and only takes time from its paths.
      - Low, a cell without function
-     - To be removed from the tree stage with the next layout change; the
-       first 2.0 layout still has it.
-     - Open item in the README.
+     - The 2.0 layouts have no such buffer: the tree stage's step found
+       the register's leaf 6.9 ps behind the mean and added none. The step
+       is removed from the tree stage, and the flow without it gives the
+       release layout byte for byte.
+     - ``runs/16_next_layout.rst``; the tree stage's log of the release
+       run.

@@ -172,10 +172,10 @@ No sign-off check failed, and the pending list holds only its locked
   the 41.7 ps port-skew bar at SS before they removed the stream inputs'
   cells at FF (``runs/12_input_lead.rst``); the platform's hold buffers
   gave 5,225 cells but left 2.2 ps of setup at the flow's extraction
-  (``runs/13_hold_buffers.rst``) and are not in 2.0.
+  (``runs/13_hold_buffers.rst``) and are not in 2.0; run record 16 gives
+  the sign-off command's electrical and slack checks on that layout and
+  the port buffers that its hold repair took over.
 * Setup margin at SS is 7.2 ps and hold margin at FF 8.0 ps.
-* The writer's ready register keeps a clock buffer that is obsolete
-  since it no longer takes ``blk_ready`` (design review case 27).
 * Mutant survivors 17 and 107 are visible at the ports, but the locked
   bench does not reach them; 16, 23, 104 and 106 stand as in 1.x.
 * The four runs of bit 2 stand as a second bench, since the sign-off

@@ -598,12 +598,15 @@ registers that drive them, by 15 to 72 ps at FF and 45 to 162 ps at SS,
 and 715 hold cells pad macro inputs, against 5,721 with the first choice
 alone aimed at SS.
 
-The writer's ready register (``u_writer.in_ready_q``) gets a buffer on
-its clock pin after the tree, which brings its clock leaf from about 40 ps
-ahead of the mean arrival to the mean. The buffer was needed while the
-register took ``blk_ready``, whose budget counts from the mean. The
-register now works from registered state alone, so the buffer only costs
-its paths to the packer's clock gates, which had about 160 ps to spare.
+In 1.x the tree stage put buffers on the clock pin of the writer's ready
+register (``u_writer.in_ready_q``) when its clock leaf sat more than 5 ps
+ahead of the mean arrival, because the register took ``blk_ready``, whose
+budget counts from the mean; the 1.0 layout got one, which took the leaf
+from 15.7 ps ahead to 13.9 ps behind. In 2.0 the register works from
+registered state alone, and the step is gone from the tree stage. On the
+2.0 release layout it had added nothing, since the leaf sat 6.9 ps behind
+the mean, and the flow without it gives that layout byte for byte
+(run record 16).
 
 Size
 ----

@@ -22,12 +22,6 @@ source $::env(TPK_SDC_FILE)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# The writer's ready register takes blk_ready through the writer's ready
-# logic, and its clock leaf sits about 40 ps ahead of the mean arrival that
-# the port budget counts from. Buffers on its clock pin bring it to the
-# mean. Its own paths go to the packer's clock gates, with 160 ps to spare.
-tpk_cts::clock_later {u_writer.in_ready_q$_DFF_P_/CLK} [tpk_cts::register_mean core_clk] 5.0 3
-
 repair_timing_helper
 source [file join [file dirname [info script]] port_buffers.tcl]
 tpk_ports::guard

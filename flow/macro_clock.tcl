@@ -14,14 +14,6 @@ namespace eval tpk_cts {
   variable tries 10
 }
 
-proc tpk_cts::arrival {pin_name} {
-  set value [get_property [get_pins $pin_name] arrival_max_rise]
-  if {$value eq "" || ![string is double $value]} {
-    error "cts_post: no arrival at $pin_name"
-  }
-  return $value
-}
-
 # late rising arrival at a pin at the corner of the lead
 proc tpk_cts::lead_arrival {pin_name} {
   variable lead_corner
@@ -326,35 +318,4 @@ proc tpk_cts::retap {tolerance report_file} {
       [expr {$mean - $before}] [expr {$mean - $after}]]
   }
   close $file
-}
-
-# mean clock arrival at a clock's registers, macros left out
-proc tpk_cts::register_mean {clock} {
-  set total 0.0
-  set count 0
-  foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
-    if {[get_property [get_property $pin instance] is_macro]} {
-      continue
-    }
-    set total [expr {$total + [arrival [get_full_name $pin]]}]
-    incr count
-  }
-  expr {$total / $count}
-}
-
-# Useful skew: a register whose clock leaf sits well ahead of the mean
-# arrival gets buffers on its clock pin, one at a time, until it is within
-# the tolerance of the mean or the limit is reached.
-proc tpk_cts::clock_later {pin_name mean tolerance limit} {
-  set block [ord::get_db_block]
-  set before [arrival $pin_name]
-  set added 0
-  while {[arrival $pin_name] < $mean - $tolerance && $added < $limit} {
-    set name [string map {/ _ . _ [ _ ] _ $ _} $pin_name]
-    insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins [get_pins $pin_name] \
-      -buffer_name tpk_skew_[string trimright $name _] -net_name tpk_skew_net
-    estimate_parasitics -placement
-    incr added
-  }
-  puts "cts_post: $pin_name [format %.1f [expr {$before - $mean}]] -> [format %.1f [expr {[arrival $pin_name] - $mean}]] ps against the mean, $added buffers"
 }

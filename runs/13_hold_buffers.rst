@@ -66,5 +66,7 @@ the layout without it, the don't-use list is the platform's and the
 specification's cell library section would change, and a layout with
 2 ps of setup margin at the flow's extraction needs the sign-off
 command's own slack check before it can stand. It is the first candidate
-for the next layout change, together with the obsolete clock buffer on
-the writer's ready register (design review case 27).
+for the next layout change. (This record first named the clock buffer
+on the writer's ready register, design review case 27, as a second
+change for that layout; the 2.0 layouts have no such buffer, as run
+record 16 shows.)

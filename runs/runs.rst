@@ -183,6 +183,26 @@ router's count of overflowed edges before its repair.
      - 0
      - not counted
      - not counted
+   * - ``16_next_layout``, trial 1: the platform's hold buffers, sign-off's electrical and slack checks
+     - fc829db (main's flow without the writer's skew step, and one line)
+     - final (GDS) with the ECO stage; electrical 11 of 13 (one port buffer's slew)
+     - +8.2
+     - 0
+     - +8.1
+     - not counted
+     - 0
+     - 145,357
+     - not counted
+   * - ``16_next_layout``, trial 2: trial 1 with the ECO stage's slew bound at 85%
+     - fc829db
+     - as trial 1; electrical 11 of 13 (another port buffer's slew, by 2 ps)
+     - +8.0
+     - 0
+     - +8.7
+     - not counted
+     - 0
+     - 145,357
+     - not counted
 
 Records: ``01_first_synthesis.rst`` (cell count per unit and the lane
 count), ``02_first_placement.rst``, ``03_placed_timing.rst``, ``04_placement_repair.rst``,
@@ -196,7 +216,9 @@ and sign-off run), ``12_input_lead.rst`` (the early clock for the stream
 inputs, not adopted), ``13_hold_buffers.rst`` (hold repair with the
 platform's hold buffers, not adopted), ``14_release_2_0.rst`` (the 2.0
 release run), ``15_release_rebuilds.rst`` (the 1.0 and 1.1 layouts
-rebuilt from their release commits), ``vt_report.rst``. The sign-off command's recorded figures
+rebuilt from their release commits), ``16_next_layout.rst`` (the writer's
+skew step removed; the hold buffers under sign-off's electrical and slack
+checks), ``vt_report.rst``. The sign-off command's recorded figures
 are in ``signoff.csv``: ``lytham_tpk`` from the 1.0 release run and
 ``lytham_tpk_eco1`` from the first 1.1 release run, whose second one
 compared its figures with them; ``lytham_tpk_1200`` from the 2.0 release

@@ -146,8 +146,7 @@ command's timing is already the flat timing of the whole block.
 ## Open items
 
 - The pending list is `tb/pending` (the sign-off command accepts one list, and the locked one is there); it holds only the locked `*` row, since no check failed.
-- Hold cells number 7,510 against the planned 5,000. Three attempts are recorded: two early-clock trials broke the port-skew bar at SS before they removed the cells at FF (`runs/12_input_lead.rst`), and the platform's hold buffers gave 5,225 cells with 2.2 ps of setup left at the flow's extraction (`runs/13_hold_buffers.rst`), not taken into 2.0.
-- The writer's ready register still has the clock buffer that brought it to the mean arrival while it took `blk_ready` (design review case 27); it is obsolete and goes at the next layout change.
+- Hold cells number 7,510 against the planned 5,000. Three attempts are recorded: two early-clock trials broke the port-skew bar at SS before they removed the cells at FF (`runs/12_input_lead.rst`), and the platform's hold buffers gave 5,225 cells with 2.2 ps of setup left at the flow's extraction (`runs/13_hold_buffers.rst`), not taken into 2.0. On the sign-off command's electrical and slack checks that layout has +8.2 ps of setup and +8.1 ps of hold but one port buffer over the slew limit, and its count leaves out 891 port buffers that its hold repair swapped for hold buffers (`runs/16_next_layout.rst`); the next layout needs the port buffers kept out of that repair and a whole sign-off run.
 - Setup margin at SS is 7.2 ps (`blk_ready` into the writer's queue head) and hold margin at FF 8.0 ps (a stream input).
 - Mutant survivors 17 (writer's slot bound) and 107 (the toggle reload after a ring reset) are visible at the ports; the locked bench does not reach them.
 - An earlier probe reported that the locked bench's reset runs failed on a few seeds outside the listed ones (a commit pause not cleared after a rewind), but did not record the seeds or the RTL it ran on. On the 2.0 RTL at 0.833 ns (`scripts/run_bench.sh` with `+seed=N`), `resets` with seeds 3 to 300, `commits` with seeds 3 to 150, and `backpressure` and `flip` with seeds 3 to 40 all passed (498 runs); the report is not reproduced, and stays listed until the seeds are known.
