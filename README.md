@@ -18,7 +18,7 @@ L-shaped outline. Main holds release 2.0, the 1.2 GHz speed grade of the
 | --- | --- | --- | --- | --- | --- |
 | 1.0 | 1.1 GHz | `050819c` | `signoff/lytham_tpk.toml` at that commit | SIGNOFF PASS | `runs/07_closure.rst` |
 | 1.1 | 1.1 GHz | `a4e2b50` | `signoff/lytham_tpk_eco1.toml` at that commit | SIGNOFF PASS | `runs/09_eco_merge_off.rst` |
-| 2.0 | 1.2 GHz | `c83863e` (main carries documents since) | `signoff/lytham_tpk_1200.toml` | SIGNOFF PASS (29 passed) | `runs/14_release_2_0.rst` |
+| 2.0 | 1.2 GHz | `c83863e` (main carries documents since, and a tree-stage change that gives the same layout byte for byte, `runs/16_next_layout.rst`) | `signoff/lytham_tpk_1200.toml` | SIGNOFF PASS (29 passed) | `runs/14_release_2_0.rst` |
 
 `make release RELEASE=1.0` (or 1.1, 2.0) rebuilds a release from its own
 commit in a worktree under `build/release-RELEASE/` and runs its `make
