@@ -35,6 +35,23 @@ $(TECH_DIR)/tech.mk: $(PROJECT)/scripts/tech_setup.py
 
 include $(PROJECT)/tools/flow.mk
 
+# NEXT_LAYOUT=1 builds the candidate for the layout after release 2.0
+# (runs/16_next_layout.rst): the platform's hold buffers at the tree stage
+# with the port buffers kept from its repair, and an ECO stage that sizes
+# port buffers from 85% of the slew limit and checks again after routing.
+# The default, 0, builds the release 2.0 layout. The setting goes to the
+# layout stages in a file that changes only when the setting does, so a
+# stage is redone when it changes.
+NEXT_LAYOUT ?= 0
+LAYOUT_OPTIONS := $(TPK_OUT)/layout_options.tcl
+.PHONY: layout-options
+layout-options:
+	@case "$(NEXT_LAYOUT)" in 0|1) ;; *) echo "NEXT_LAYOUT must be 0 or 1, not $(NEXT_LAYOUT)" >&2; exit 1;; esac
+	mkdir -p $(TPK_OUT)
+	printf '# written by make from NEXT_LAYOUT\nset ::tpk_next_layout %s\n' $(NEXT_LAYOUT) > $(LAYOUT_OPTIONS).new
+	cmp -s $(LAYOUT_OPTIONS).new $(LAYOUT_OPTIONS) && rm -f $(LAYOUT_OPTIONS).new || mv $(LAYOUT_OPTIONS).new $(LAYOUT_OPTIONS)
+orfs-inputs: layout-options
+
 synth: tech $(SYNTH_NETLIST)
 	cat $(SYNTH_DIR)/lytham_tpk.cells
 

@@ -65,6 +65,8 @@ export POST_CTS_TCL = $(TPK_ROOT)/flow/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export TPK_SDC_FILE = $(TPK_ROOT)/constraints/lytham_tpk.sdc
 export TPK_MACRO_CLOCK_BUFFER = BUFx4_ASAP7_75t_L
+# NEXT_LAYOUT of the top Makefile, as a file that the tree and ECO stages source
+export TPK_LAYOUT_OPTIONS = $(TPK_OUT)/layout_options.tcl
 export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 0
 

@@ -22,6 +22,19 @@ source $::env(TPK_SDC_FILE)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# The candidate for the next layout (NEXT_LAYOUT=1, runs/16_next_layout.rst)
+# lets the tree stage's repair use the platform's four RVT hold buffers,
+# which its don't-use pattern bars: at FF they give 11.6 to 33.8 ps a cell
+# in the area of a BUFx2 to BUFx4. The port buffers are kept from that
+# repair first, or it swaps them for hold buffers. Later stages keep the
+# platform's list.
+source $::env(TPK_LAYOUT_OPTIONS)
+if {$::tpk_next_layout} {
+  unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}]
+  source [file join [file dirname [info script]] port_buffers.tcl]
+  tpk_ports::guard
+}
+
 repair_timing_helper
 source [file join [file dirname [info script]] port_buffers.tcl]
 tpk_ports::guard

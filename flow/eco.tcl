@@ -8,6 +8,9 @@ namespace eval tpk_eco {
   variable here [file dirname [info script]]
   variable hold_margin [expr {[info exists ::env(TPK_ECO_HOLD_MARGIN)] ? $::env(TPK_ECO_HOLD_MARGIN) : 4.0}]
   variable setup_margin [expr {[info exists ::env(TPK_ECO_SETUP_MARGIN)] ? $::env(TPK_ECO_SETUP_MARGIN) : 5.0}]
+  variable slew_share [expr {[info exists ::env(TPK_ECO_SLEW_SHARE)] ? $::env(TPK_ECO_SLEW_SHARE) : 0.85}]
+  source $::env(TPK_LAYOUT_OPTIONS)
+  variable next_layout $::tpk_next_layout
   variable cuts {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3}
 }
 
@@ -50,6 +53,10 @@ proc tpk_eco::ps {value} {
 # Port buffers are kept from repair, so one that drives a long wire to its
 # pin past the slew limit is sized up here, one drive step at a time.
 proc tpk_eco::slow_port_buffers {} {
+  variable next_layout
+  if {$next_layout} {
+    return [slow_port_buffers_bound]
+  }
   with_output_to_variable text {report_check_types -max_slew -violators}
   set found {}
   foreach line [split $text "\n"] {
@@ -66,6 +73,47 @@ proc tpk_eco::slow_port_buffers {} {
     }
   }
   return [dict values $found]
+}
+
+# In the candidate for the next layout (NEXT_LAYOUT=1): the sign-off
+# command read up to 33 ps (11%) more slew at a port buffer than this
+# stage's extraction of the same layout (runs/16_next_layout.rst), so a
+# port buffer counts as slow from TPK_ECO_SLEW_SHARE of the limit (0.85) on.
+proc tpk_eco::slew_limit {} {
+  with_output_to_variable text {report_check_types -max_slew}
+  foreach line [split $text "\n"] {
+    if {[regexp {^\S+\s+([0-9.]+)\s+[0-9.]+\s+-?[0-9.]+} $line -> limit]} {
+      return $limit
+    }
+  }
+  error "eco: no slew limit in: $text"
+}
+
+proc tpk_eco::slow_port_buffers_bound {} {
+  variable slew_share
+  set bound [expr {$slew_share * [slew_limit]}]
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![$inst isDoNotTouch] || ![tpk_ports::is_buffer $inst]} {
+      continue
+    }
+    set at_port 0
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [llength [$net getBTerms]]} {
+        set at_port 1
+      }
+    }
+    set pin [get_pins -quiet [$inst getName]/Y]
+    if {!$at_port || $pin eq ""} {
+      continue
+    }
+    set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+    if {$slew > $bound} {
+      lappend found $inst
+    }
+  }
+  return $found
 }
 
 proc tpk_eco::size_up {inst} {
@@ -98,6 +146,7 @@ proc tpk_eco::snapshot {} {
 
 proc tpk_eco::run {} {
   variable here
+  variable next_layout
   variable hold_margin
   variable setup_margin
   set block [ord::get_db_block]
@@ -122,89 +171,97 @@ proc tpk_eco::run {} {
     return
   }
 
-  # repair, with fillers out of the way and the global router told
-  set fillers {}
-  foreach inst [$block getInsts] {
-    if {[string match FILLER_* [$inst getName]]} {
-      dict set fillers [[$inst getMaster] getName] 1
-    }
-  }
-  remove_fillers
-  set_dont_use $::env(TPK_DONT_USE)
-  global_route -start_incremental
-  set before [snapshot]
-  if {[llength $ports]} {
-    tpk_ports::guard
-  }
-  for {set round 0} {$round < 3 && [llength $slow]} {incr round} {
-    foreach inst $slow {
-      size_up $inst
-    }
-    set slow [slow_port_buffers]
-  }
-  if {$need_hold} {
-    repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -verbose
-  }
-  if {$need_setup} {
-    repair_timing -setup -setup_margin $setup_margin -verbose
-  }
-
-  # legalize only what changed
-  set changed {}
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $before $name] || [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
-      lappend changed $inst
-    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-    }
-  }
-  detailed_placement
-  foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} {
-      $inst setPlacementStatus PLACED
-    }
-  }
-
-  # nets of the changed cells are routed again
-  set nets {}
-  foreach inst $changed {
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-        dict set nets [$net getName] $net
+  # Repair, with fillers out of the way and the global router told. Routing
+  # again can raise a port buffer's slew, so in the candidate for the next
+  # layout a second pass sizes the port buffers that the extraction after
+  # the first still finds slow.
+  for {set pass 1} {1} {incr pass} {
+    set fillers {}
+    foreach inst [$block getInsts] {
+      if {[string match FILLER_* [$inst getName]]} {
+        dict set fillers [[$inst getMaster] getName] 1
       }
     }
-  }
-  dict for {name net} $nets {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
+    remove_fillers
+    set_dont_use $::env(TPK_DONT_USE)
+    global_route -start_incremental
+    set before [snapshot]
+    if {$pass == 1 && [llength $ports]} {
+      tpk_ports::guard
     }
-  }
-  global_route -end_incremental
-  detailed_route -output_drc [file join $::env(REPORTS_DIR) eco_drc.rpt] -verbose 1
-  filler_placement [dict keys $fillers]
-  global_connect
+    for {set round 0} {$round < 3 && [llength $slow]} {incr round} {
+      foreach inst $slow {
+        size_up $inst
+      }
+      set slow [slow_port_buffers]
+    }
+    if {$pass == 1 && $need_hold} {
+      repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -verbose
+    }
+    if {$pass == 1 && $need_setup} {
+      repair_timing -setup -setup_margin $setup_margin -verbose
+    }
 
-  set added 0
-  set resized 0
-  foreach inst $changed {
-    set name [$inst getName]
-    if {[dict exists $before $name]} {
-      incr resized
-      puts $file "resized $name [lindex [dict get $before $name] 0] -> [[$inst getMaster] getName]"
-    } else {
-      incr added
-      puts $file "added $name [[$inst getMaster] getName]"
+    # legalize only what changed
+    set changed {}
+    foreach inst [$block getInsts] {
+      set name [$inst getName]
+      if {![dict exists $before $name] || [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
+        lappend changed $inst
+      } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+      }
+    }
+    detailed_placement
+    foreach inst [$block getInsts] {
+      if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} {
+        $inst setPlacementStatus PLACED
+      }
+    }
+
+    # nets of the changed cells are routed again
+    set nets {}
+    foreach inst $changed {
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+          dict set nets [$net getName] $net
+        }
+      }
+    }
+    dict for {name net} $nets {
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+    }
+    global_route -end_incremental
+    detailed_route -output_drc [file join $::env(REPORTS_DIR) eco_drc.rpt] -verbose 1
+    filler_placement [dict keys $fillers]
+    global_connect
+
+    set added 0
+    set resized 0
+    foreach inst $changed {
+      set name [$inst getName]
+      if {[dict exists $before $name]} {
+        incr resized
+        puts $file "resized $name [lindex [dict get $before $name] 0] -> [[$inst getMaster] getName]"
+      } else {
+        incr added
+        puts $file "added $name [[$inst getMaster] getName]"
+      }
+    }
+    extract [expr {$pass == 1 ? "eco_after" : "eco_after_$pass"}]
+    lassign [slacks] setup hold
+    say $file "[expr {$pass == 1 ? "" : "pass $pass "}]changed: $added cells added, $resized resized, [dict size $nets] nets routed again"
+    say $file "after: worst setup [ps $setup] ps, worst hold [ps $hold] ps (extracted, each corner)"
+    set slow [slow_port_buffers]
+    say $file "after: port buffers over the slew limit: [llength $slow] [lmap inst $slow {$inst getName}]"
+    if {!$next_layout || ![llength $slow] || $pass == 2} {
+      break
     }
   }
-  extract eco_after
-  lassign [slacks] setup hold
-  say $file "changed: $added cells added, $resized resized, [dict size $nets] nets routed again"
-  say $file "after: worst setup [ps $setup] ps, worst hold [ps $hold] ps (extracted, each corner)"
-  set slow [slow_port_buffers]
-  say $file "after: port buffers over the slew limit: [llength $slow] [lmap inst $slow {$inst getName}]"
   close $file
 }
 
