@@ -55,9 +55,9 @@ define stage_inputs
 3_1_place_gp_skip_io.odb: $(PROJECT)/flow/scan_stitch.tcl
 3_4_place_resized.odb: $(PROJECT)/flow/place_repair.tcl
 3_2_place_iop.odb: $(PROJECT)/flow/pins.tcl $(PROJECT)/views/lytham_tpk.lef
-4_1_cts.odb: $(PROJECT)/flow/cts_pre.tcl $(PROJECT)/flow/cts_post.tcl $(PROJECT)/flow/macro_clock.tcl $(PROJECT)/flow/scan_stitch.tcl $(PROJECT)/flow/port_buffers.tcl
+4_1_cts.odb: $(PROJECT)/flow/cts_pre.tcl $(PROJECT)/flow/cts_post.tcl $(PROJECT)/flow/macro_clock.tcl $(PROJECT)/flow/scan_stitch.tcl $(PROJECT)/flow/port_buffers.tcl $(TPK_OUT)/layout_options.tcl
 5_1_grt.odb: $(PROJECT)/flow/grt_pre.tcl $(PROJECT)/flow/macro_clock.tcl
-6_report.log: $(PROJECT)/flow/final_pre.tcl $(PROJECT)/flow/eco.tcl $(PROJECT)/flow/upper_rc.tcl $(PROJECT)/flow/port_buffers.tcl
+6_report.log: $(PROJECT)/flow/final_pre.tcl $(PROJECT)/flow/eco.tcl $(PROJECT)/flow/upper_rc.tcl $(PROJECT)/flow/port_buffers.tcl $(TPK_OUT)/layout_options.tcl
 endef
 export stage_inputs
 ORFS_LOGS = $(TPK_OUT)/orfs/logs/asap7/lytham_tpk/base
