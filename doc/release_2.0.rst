@@ -173,8 +173,11 @@ No sign-off check failed, and the pending list holds only its locked
   cells at FF (``runs/12_input_lead.rst``); the platform's hold buffers
   gave 5,225 cells but left 2.2 ps of setup at the flow's extraction
   (``runs/13_hold_buffers.rst``) and are not in 2.0; run record 16 gives
-  the sign-off command's electrical and slack checks on that layout and
-  the port buffers that its hold repair took over.
+  the sign-off command's electrical and slack checks on that layout, the
+  port buffers that its hold repair took over, and a third trial that
+  keeps them out (5,467 hold cells, setup +12.8 ps and hold +8.5 ps on
+  sign-off's slack check), which ``make final NEXT_LAYOUT=1`` builds but
+  which has had no whole sign-off run.
 * Setup margin at SS is 7.2 ps and hold margin at FF 8.0 ps.
 * Mutant survivors 17 and 107 are visible at the ports, but the locked
   bench does not reach them; 16, 23, 104 and 106 stand as in 1.x.

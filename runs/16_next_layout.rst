@@ -173,14 +173,104 @@ routes. Setup (+8.0 ps) and hold (+8.7 ps) stay near trial 1's. Trial
 
    5b8c5ff75e0f49a15b5bea20c25f7ff3716f0e51d37a7cf55e8424d62ac9e748  final DEF, trial 2
 
+Trial 3
+-------
+
+Trial 3 mends both causes. The tree stage runs the port-buffer guard
+ahead of its repair as well as after it, so that every port buffer is
+kept from that repair before the hold buffers are free; and the ECO stage
+extracts and checks the port buffers again after it routes, and sizes the
+slow ones in a second pass. The flow ran from the tree stage on, on 6
+threads, 00:26 to 00:39 UTC, while a CI rehearsal shared the machine. Its
+ECO stage:
+
+.. code-block:: text
+
+   eco: before: worst setup 12.2 ps, worst hold 9.9 ps (extracted, each corner)
+   eco: port buffers over the slew limit: 4 scan_out_buffer_0 scan_out_buffer_1 scan_out_buffer_2 scan_out_buffer_15
+   eco: pass 1 changed: 0 cells added, 4 resized, 8 nets routed again
+   eco: after: worst setup 12.2 ps, worst hold 9.9 ps (extracted, each corner)
+   eco: after: port buffers over the slew limit: 0
+
+("Over the slew limit" in these lines means over 85% of it.) The sign-off
+command's electrical and slack checks (the same command, 00:40 to
+01:15 UTC, while the CI rehearsal and the closure report below ran):
+
+.. code-block:: text
+
+   PASS  electrical   13 of 13 items passed, 2062 s
+   PASS  slack        36 of 36 items passed, 2068 s
+   figures: period_ns=0.833 setup_slack_ns=0.012789 hold_slack_ns=0.008528
+
+The closure report (``make closure-report`` on the flow's parasitics,
+``6_final.spef``; the release layout's on its sign-off parasitics) counts
+the hold cells by class:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release layout (run record 14)
+     - Trial 3
+   * - Setup, hold (sign-off's slack check)
+     - +7.2 ps, +8.0 ps
+     - +12.8 ps, +8.5 ps
+   * - Electrical (sign-off)
+     - 13 of 13
+     - 13 of 13
+   * - Hold cells, their area
+     - 7,510, 632.7 um²
+     - 5,467, 438.4 um² (2,037 BUFx2 RVT, 336 BUFx2 LVT, 1,284 BUFx4,
+       803 HB1, 385 HB2, 275 HB3, 347 HB4)
+   * - Behind the leaf input (the stream inputs)
+     - 3,429 cells, 295.7 um²
+     - 2,439 cells, 209.9 um²
+   * - Behind the scan inputs
+     - 680
+     - 619
+   * - Behind the macro inputs
+     - 1,291 cells, 109.4 um²
+     - 556 cells, 39.7 um²
+   * - Port buffers
+     - ``BUFx2`` to ``BUFx6f``
+     - ``BUFx2`` to ``BUFx4``, none a hold buffer
+
+The trial's count is like for like with the release layout's: its port
+buffers are plain buffers. Besides the 1,810 hold buffers among the hold
+cells, the tree stage's setup repair placed 455 of its ``rebuffer`` cells
+and 2 ``load_slew`` cells as hold buffers, which carry signals as any
+buffer does. The final DEF:
+
+.. code-block:: text
+
+   c11cb441b19c9b20a7a765de2a35b2e637294276c632aed556c602dc9ed16f24  final DEF, trial 3
+
+Trial 3 is in main as an option: ``make final NEXT_LAYOUT=1`` builds it,
+and the default builds the 2.0 layout. The setting reaches the tree and
+ECO stages as a file in the build folder that changes only with it, so
+those stages are redone when it changes. Each was checked from a clean clone of ``cf3f372``
+with an empty environment, side by side on 7 threads each, 01:20 to
+01:37 UTC:
+
+.. code-block:: text
+
+   e98064b5cb62fb99038a727a54ff2d21fa8fe8185796472e9311fad917b92d39  make final                (the release DEF)
+   c11cb441b19c9b20a7a765de2a35b2e637294276c632aed556c602dc9ed16f24  make final NEXT_LAYOUT=1  (trial 3's DEF)
+
+Then ``make final`` with the default in the second clone's build folder
+redid the tree stage and everything after it ("inputs of 4_1_cts
+changed", "inputs of 6_report changed") and gave the release DEF again
+(01:41 to 01:53 UTC, 8 threads). ``NEXT_LAYOUT=2`` stops with "NEXT_LAYOUT
+must be 0 or 1, not 2".
+
 What the next layout takes from this
 ------------------------------------
 
 - The writer's skew step is gone from main; the release layout is
   unchanged by it.
-- The hold buffers are not in main. Before they can be, the port buffers
-  must be kept out of the tree stage's hold repair (the guard ahead of
-  that repair, or the hold buffers kept from port nets), the hold cells
-  counted again with the port buffers, the ECO stage's slew bound taken
-  in with a second extraction and check after its routing, and a whole
-  sign-off run made on the layout.
+- Trial 3 meets the plan's count of about 5,000 hold cells within 10%,
+  with more setup and hold margin than the release layout on sign-off's
+  own slack check. It is not signed off: a whole sign-off run (about
+  five hours on this machine) has not been made on it, and the
+  specification's cell library section would have to name the four hold
+  buffers. Until then it stays an option and 2.0 stays the release.

@@ -203,6 +203,16 @@ router's count of overflowed edges before its repair.
      - 0
      - 145,357
      - not counted
+   * - ``16_next_layout``, trial 3: port buffers kept from the tree stage's repair, port buffers sized again after the ECO routing (``NEXT_LAYOUT=1``)
+     - fc829db
+     - final (GDS) with the ECO stage; sign-off's electrical 13 of 13 and slack 36 of 36
+     - +12.8
+     - 0
+     - +8.5
+     - not counted
+     - 0
+     - 145,357
+     - not counted
 
 Records: ``01_first_synthesis.rst`` (cell count per unit and the lane
 count), ``02_first_placement.rst``, ``03_placed_timing.rst``, ``04_placement_repair.rst``,
