@@ -86,10 +86,11 @@ design, the sign-off command's early checks, the route check (no router
 DRC violation and no negative slack that the pending list does not name),
 the equivalence check of the final netlist against the RTL, the scan
 shift simulation and the four-state reset check of the final netlist.
-`.ci/run` installs what it needs and calls it. CI's run on the landing of
-`8476750` passed in 1,881 s (31 minutes); a rehearsal from a clean clone
-of `3b3cf38`, with an empty home folder and only the system paths, passed
-in 37 minutes while a sign-off run shared the machine.
+`.ci/run` installs what it needs and calls it. A rehearsal from a clean
+clone of `e48148b`, with an empty home folder and only the system paths,
+passed in 34 minutes alone on the machine, and its final DEF equalled the
+2.0 release layout byte for byte; CI's run on the landing of `8476750`
+passed in 1,881 s (31 minutes).
 
 The whole sign-off run and the project's own checks:
 
