@@ -119,8 +119,8 @@ Both extractions use the platform's rules file, model index 0 and the
 same cut resistances, yet the nets' capacitance differs: ``scan_out[0]``
 33.3 fF in the flow's parasitics and 35.3 fF in sign-off's,
 ``scan_out[1]`` 28.5 and 32.5 fF. Sign-off extracts from its own database
-read from the final DEF, the flow from its routed database; why the two
-differ was not traced.
+read from the final DEF, the flow from its routed database. Run record 17
+traces the difference to the two programs' extractors, not the databases.
 
 Port buffers turned into hold buffers
 -------------------------------------

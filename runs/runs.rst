@@ -228,7 +228,8 @@ platform's hold buffers, not adopted), ``14_release_2_0.rst`` (the 2.0
 release run), ``15_release_rebuilds.rst`` (the 1.0 and 1.1 layouts
 rebuilt from their release commits), ``16_next_layout.rst`` (the writer's
 skew step removed; the hold buffers under sign-off's electrical and slack
-checks), ``vt_report.rst``. The sign-off command's recorded figures
+checks), ``17_extraction.rst`` (the router's extraction against
+sign-off's on the release layout), ``vt_report.rst``. The sign-off command's recorded figures
 are in ``signoff.csv``: ``lytham_tpk`` from the 1.0 release run and
 ``lytham_tpk_eco1`` from the first 1.1 release run, whose second one
 compared its figures with them; ``lytham_tpk_1200`` from the 2.0 release

@@ -154,5 +154,6 @@ command's timing is already the flat timing of the whole block.
 - Setup margin at SS is 7.2 ps (`blk_ready` into the writer's queue head) and hold margin at FF 8.0 ps (a stream input).
 - Mutant survivors 17 (writer's slot bound) and 107 (the toggle reload after a ring reset) are visible at the ports; the locked bench does not reach them.
 - An earlier probe reported that the locked bench's reset runs failed on a few seeds outside the listed ones (a commit pause not cleared after a rewind), but did not record the seeds or the RTL it ran on. On the 2.0 RTL at 0.833 ns (`scripts/run_bench.sh` with `+seed=N`), `resets` with seeds 3 to 300, `commits` with seeds 3 to 150, and `backpressure` and `flip` with seeds 3 to 40 all passed (498 runs); the report is not reproduced, and stays listed until the seeds are known.
+- The flow's extraction reads 8.3% more net capacitance than sign-off's on the release layout (245.0 against 224.5 pF), and per net sign-off reads 0.71 to 1.18 times the flow's (`runs/17_extraction.rst`). Both read the same database alike, so the two programs' extractors differ. The ECO stage still extracts with the router, so its slacks and slews differ from sign-off's by a few per cent either way; the candidate's port-buffer bound of 85% of the slew limit covers the largest ratio seen.
 - The macros' timing and power views are typical only, so paths through them, their power and the IR drop are estimates.
 - `make release RELEASE=1.0|1.1` has not been run whole: its sign-off half would read the 2.0 lock. Its layout half gave both releases' final DEF files byte for byte (`runs/15_release_rebuilds.rst`); the 2.0 release run is the `make signoff` of run record 14.
