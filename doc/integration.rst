@@ -433,6 +433,11 @@ reason.
 The routed layout holds 0 SLVT cells; the layout report counts the cells
 of each flavour (``runs/vt_report.rst``).
 
+The next layout (``NEXT_LAYOUT=1``, not the release) differs in one
+respect: its tree stage frees the platform's four RVT hold buffers
+(``HB1xp67`` to ``HB4xp67``), which the platform's list bars, for its
+hold repair. Its final layout holds 2,267 of them.
+
 Estimates
 ---------
 

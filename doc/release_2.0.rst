@@ -176,8 +176,10 @@ No sign-off check failed, and the pending list holds only its locked
   the sign-off command's electrical and slack checks on that layout, the
   port buffers that its hold repair took over, and a third trial that
   keeps them out (5,467 hold cells, setup +12.8 ps and hold +8.5 ps on
-  sign-off's slack check), which ``make final NEXT_LAYOUT=1`` builds but
-  which has had no whole sign-off run.
+  sign-off's slack check), which ``make final NEXT_LAYOUT=1`` builds.
+  A whole ``make signoff NEXT_LAYOUT=1`` signed that layout off
+  (``runs/18_next_layout_signoff.rst``), but it is not this release,
+  whose layout and views stay as handed over.
 * Setup margin at SS is 7.2 ps and hold margin at FF 8.0 ps.
 * Mutant survivors 17 and 107 are visible at the ports, but the locked
   bench does not reach them; 16, 23, 104 and 106 stand as in 1.x.

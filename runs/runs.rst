@@ -213,6 +213,16 @@ router's count of overflowed edges before its repair.
      - 0
      - 145,357
      - not counted
+   * - ``18_next_layout_signoff``, ``make signoff NEXT_LAYOUT=1`` on 89670e3
+     - fc829db
+     - final (GDS) with the ECO stage, sign-off PASS
+     - +12.8
+     - 0
+     - +8.5
+     - not counted
+     - 0
+     - 145,357
+     - 26,276
 
 Records: ``01_first_synthesis.rst`` (cell count per unit and the lane
 count), ``02_first_placement.rst``, ``03_placed_timing.rst``, ``04_placement_repair.rst``,
@@ -229,7 +239,8 @@ release run), ``15_release_rebuilds.rst`` (the 1.0 and 1.1 layouts
 rebuilt from their release commits), ``16_next_layout.rst`` (the writer's
 skew step removed; the hold buffers under sign-off's electrical and slack
 checks), ``17_extraction.rst`` (the router's extraction against
-sign-off's on the release layout), ``vt_report.rst``. The sign-off command's recorded figures
+sign-off's on the release layout), ``18_next_layout_signoff.rst`` (a
+whole sign-off run of the next layout), ``vt_report.rst``. The sign-off command's recorded figures
 are in ``signoff.csv``: ``lytham_tpk`` from the 1.0 release run and
 ``lytham_tpk_eco1`` from the first 1.1 release run, whose second one
 compared its figures with them; ``lytham_tpk_1200`` from the 2.0 release
