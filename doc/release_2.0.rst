@@ -179,7 +179,7 @@ No sign-off check failed, and the pending list holds only its locked
   sign-off's slack check), which ``make final NEXT_LAYOUT=1`` builds.
   A whole ``make signoff NEXT_LAYOUT=1`` signed that layout off
   (``runs/18_next_layout_signoff.rst``), but it is not this release,
-  whose layout and views stay as handed over.
+  whose layout and views stay as released.
 * Setup margin at SS is 7.2 ps and hold margin at FF 8.0 ps.
 * Mutant survivors 17 and 107 are visible at the ports, but the locked
   bench does not reach them; 16, 23, 104 and 106 stand as in 1.x.

@@ -162,7 +162,8 @@ cells. The DEF holds 2,267 hold buffers in all; the other 457 were
 placed by the tree stage's setup repair and carry signals as any buffer
 does. The layout report gives 0 SLVT cells and LVT at 18.1% of the logic
 area (release 2.0: 15.2%), and logic and taps at 61.5% of the L less
-macros and halos (62.0%).
+macros and halos (62.0%). Why the LVT share rose by 2.9 points was not
+traced.
 
 What it means
 -------------

@@ -151,7 +151,7 @@ command's timing is already the flat timing of the whole block.
 ## Open items
 
 - The pending list is `tb/pending` (the sign-off command accepts one list, and the locked one is there); it holds only the locked `*` row, since no check failed.
-- Hold cells number 7,510 against the planned 5,000. Three attempts are recorded: two early-clock trials broke the port-skew bar at SS before they removed the cells at FF (`runs/12_input_lead.rst`), and the platform's hold buffers gave 5,225 cells with 2.2 ps of setup left at the flow's extraction (`runs/13_hold_buffers.rst`), not taken into 2.0. On the sign-off command's electrical and slack checks that layout has +8.2 ps of setup and +8.1 ps of hold but one port buffer over the slew limit, and its count leaves out 891 port buffers that its hold repair swapped for hold buffers. A third trial keeps the port buffers from that repair and sizes slow port buffers again after the ECO stage's routing: 5,467 hold cells (438 um² against 633), and on sign-off's electrical and slack checks 13 of 13 and 36 of 36, setup +12.8 ps and hold +8.5 ps (`runs/16_next_layout.rst`). `make final NEXT_LAYOUT=1` builds it. One `make signoff NEXT_LAYOUT=1` on a clean clone of `89670e3` gave SIGNOFF PASS for `lytham_tpk_1200` (30 passed, record 17 of 17) with every own check passing (`runs/18_next_layout_signoff.rst`), so the next layout is signed off. It is not the release: 2.0 stays the layout that was handed over, and the next layout has no hand-off views yet.
+- Hold cells number 7,510 against the planned 5,000. Three attempts are recorded: two early-clock trials broke the port-skew bar at SS before they removed the cells at FF (`runs/12_input_lead.rst`), and the platform's hold buffers gave 5,225 cells with 2.2 ps of setup left at the flow's extraction (`runs/13_hold_buffers.rst`), not taken into 2.0. On the sign-off command's electrical and slack checks that layout has +8.2 ps of setup and +8.1 ps of hold but one port buffer over the slew limit, and its count leaves out 891 port buffers that its hold repair swapped for hold buffers. A third trial keeps the port buffers from that repair and sizes slow port buffers again after the ECO stage's routing: 5,467 hold cells (438 um² against 633), and on sign-off's electrical and slack checks 13 of 13 and 36 of 36, setup +12.8 ps and hold +8.5 ps (`runs/16_next_layout.rst`). `make final NEXT_LAYOUT=1` builds it. One `make signoff NEXT_LAYOUT=1` on a clean clone of `89670e3` gave SIGNOFF PASS for `lytham_tpk_1200` (30 passed, record 17 of 17) with every own check passing (`runs/18_next_layout_signoff.rst`), so the next layout is signed off. It is not the release: 2.0 stays the released layout, and the next layout has no hand-off views yet.
 - Setup margin at SS is 7.2 ps (`blk_ready` into the writer's queue head) and hold margin at FF 8.0 ps (a stream input).
 - Mutant survivors 17 (writer's slot bound) and 107 (the toggle reload after a ring reset) are visible at the ports; the locked bench does not reach them.
 - An earlier probe reported that the locked bench's reset runs failed on a few seeds outside the listed ones (a commit pause not cleared after a rewind), but did not record the seeds or the RTL it ran on. On the 2.0 RTL at 0.833 ns (`scripts/run_bench.sh` with `+seed=N`), `resets` with seeds 3 to 300, `commits` with seeds 3 to 150, and `backpressure` and `flip` with seeds 3 to 40 all passed (498 runs); the report is not reproduced, and stays listed until the seeds are known.
