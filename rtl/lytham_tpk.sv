@@ -77,12 +77,23 @@ module lytham_tpk
     ring_rst_q <= ring_rst;
   end
 
+  // The core masks commits with ring_rst_q, which rises one edge after
+  // ring_rst. A commit sampled on the edge at which ring_rst_q rises would
+  // move the toggle on that same edge, and the core's two synchronizers
+  // could then order the two either way. So a commit is ignored, and not
+  // passed on, from the edge at which ring_rst_q rises: every toggle
+  // change leads ring_rst_q's rise by a ring cycle at least, and trails
+  // its fall by one, since the stage is still in reset on that edge.
+  logic ring_commit;
+
+  assign ring_commit = ring_in_commit && !ring_rst;
+
   tpk_ring u_ring (
     .clk         (ring_clk),
     .rst         (ring_rst_q),
     .ring_in     (ring_in),
     .in_shift    (ring_in_shift),
-    .in_commit   (ring_in_commit),
+    .in_commit   (ring_commit),
     .ring_out    (ring_out),
     .out_shift   (ring_out_shift),
     .out_commit  (ring_out_commit),
