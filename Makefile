@@ -100,7 +100,7 @@ pictures:
 	  openroad -no_init -exit $(PROJECT)/scripts/pictures.tcl
 
 # verification
-.PHONY: model cases-check bench bench-signoff reset-x coverage scan-shift reset-x-netlist check-route layout-report timing-classes ci test
+.PHONY: model cases-check bench ring-reset bench-signoff reset-x coverage scan-shift reset-x-netlist check-route layout-report timing-classes ci test
 
 model:
 	python3 -m pytest -q tests/test_model.py
@@ -118,6 +118,12 @@ EXTRA_RUNS = python3 -c 'import sys, tomllib; \
 bench:
 	bash scripts/run_bench.sh
 	$(EXTRA_RUNS) | BENCH_OUT=$(BUILD)/bench_extra xargs -0 bash scripts/run_bench.sh
+	$(MAKE) ring-reset
+
+# a commit against a ring reset, on each of the six ring_clk edges after
+# the pin falls (tb/ring_reset_tb.sv), beside the locked testbench
+ring-reset:
+	RING_RESET_OUT=$(BUILD)/ring_reset bash scripts/ring_reset_test.sh
 
 bench-signoff:
 	$(SIGNOFF) run $(LEVEL_CONFIG) --only lock,design,bench,coverage,mutants -j 8 --out $(BUILD)/signoff/function
@@ -196,11 +202,12 @@ signoff: final abstract
 	$(MAKE) check-route || status=1; \
 	$(MAKE) scan-shift || status=1; \
 	$(MAKE) reset-x || status=1; \
+	$(MAKE) ring-reset || status=1; \
 	$(MAKE) reset-x-netlist || status=1; \
 	exit $$status
 
 # the README's test command: what CI runs on every landing
-ci: model cases-check bench-signoff reset-x synth place check-floorplan early final check-route equivalence \
+ci: model cases-check bench-signoff reset-x ring-reset synth place check-floorplan early final check-route equivalence \
   scan-shift reset-x-netlist
 
 test: ci

@@ -1,0 +1,385 @@
+// Ring reset against a commit: a testbench of its own beside the main one.
+//
+// The interface's Configuration and Resets paragraphs say that a commit
+// the block takes (copies to the shadow and passes on, on
+// ring_out_commit) is applied at the next leaf boundary, and that a ring
+// reset alone does not change the configuration the core uses. So a
+// commit that arrives while ring_rst_n falls must either be taken (passed
+// on and applied) or ignored (not passed on, configuration unchanged).
+//
+// For each of ring_clk edges 1 to 6 after ring_rst_n falls (edge 0 is the
+// last edge before the fall) and for several phases of the fall between
+// edges 0 and 1, the run
+//   1. commits configuration A and checks that a leaf is packed with it,
+//   2. shifts configuration B in without a commit,
+//   3. lowers ring_rst_n for 8 ring cycles, with ring_in_commit high for
+//      the one cycle sampled on the chosen edge, and notes whether
+//      ring_out_commit passed that commit on,
+//   4. after the ring's release checks the leaves: B where the commit was
+//      passed on, A where it was not, never A after B,
+//   5. commits configuration C and checks that the next leaf is packed
+//      with it.
+// It also checks the edges themselves against the interface's Resets
+// paragraph: a commit is taken on edges 1 and 2 and ignored from edge 3.
+// Each pass runs once with no traffic during the reset and once with
+// leaves sent back to back through it, at a core period of 0.833 ns.
+//
+// With +late=toggle or +late=reset one of the core's two synchronizers
+// takes its change a core cycle after the other, as silicon may.
+//
+// Usage: ring_reset_tb [+case_dir=DIR] [+late=none|toggle|reset]; prints
+// RING RESET PASS or FAIL.
+`timescale 1ns/1ps
+
+module ring_reset_tb;
+
+  localparam real CORE_PERIOD_NS = 0.833;
+  localparam real RING_PERIOD_NS = 10.0;
+  localparam real RING_DRIVE_NS  = 2.5;
+  localparam int  RING_RESET_LEN = 8;
+  localparam int  EDGES          = 6;
+  localparam int  LAST_TAKEN     = 2;
+  localparam int  LEAF_WAIT      = 2000;
+  localparam int  MAX_ERRORS     = 8;
+
+  localparam logic [47:0] CFG_A = {32'h0000_0000, 8'h08, 8'h04};
+  localparam logic [47:0] CFG_B = {32'h0000_0000, 8'h10, 8'h04};
+  localparam logic [47:0] CFG_C = {32'h0000_0000, 8'h18, 8'h04};
+
+  // phases of the pin's fall after edge 0, in ns
+  localparam int N_PHASES = 5;
+  localparam real PHASES [N_PHASES] = '{0.3, 2.5, 5.0, 7.5, 9.7};
+
+  // ports
+  logic         core_clk = 1'b0;
+  logic         core_rst_n = 1'b0;
+  logic         vtx_valid = 1'b0;
+  logic         vtx_ready;
+  logic [511:0] vtx_data = '0;
+  logic [191:0] vtx_box = '0;
+  logic         tri_valid = 1'b0;
+  logic         tri_ready;
+  logic [255:0] tri_data = '0;
+  logic         blk_valid;
+  logic         blk_ready = 1'b1;
+  logic         blk_last;
+  logic [511:0] blk_data;
+  logic         ring_clk = 1'b0;
+  logic         ring_rst_n = 1'b0;
+  logic [7:0]   ring_in = '0;
+  logic         ring_in_shift = 1'b0;
+  logic         ring_in_commit = 1'b0;
+  logic [7:0]   ring_out;
+  logic         ring_out_shift;
+  logic         ring_out_commit;
+  logic         scan_en = 1'b0;
+  logic [15:0]  scan_in = '0;
+  logic [15:0]  scan_out;
+
+  lytham_tpk dut (
+    .core_clk        (core_clk),
+    .core_rst_n      (core_rst_n),
+    .vtx_valid       (vtx_valid),
+    .vtx_ready       (vtx_ready),
+    .vtx_data        (vtx_data),
+    .vtx_box         (vtx_box),
+    .tri_valid       (tri_valid),
+    .tri_ready       (tri_ready),
+    .tri_data        (tri_data),
+    .blk_valid       (blk_valid),
+    .blk_ready       (blk_ready),
+    .blk_last        (blk_last),
+    .blk_data        (blk_data),
+    .ring_clk        (ring_clk),
+    .ring_rst_n      (ring_rst_n),
+    .ring_in         (ring_in),
+    .ring_in_shift   (ring_in_shift),
+    .ring_in_commit  (ring_in_commit),
+    .ring_out        (ring_out),
+    .ring_out_shift  (ring_out_shift),
+    .ring_out_commit (ring_out_commit),
+    .scan_en         (scan_en),
+    .scan_in         (scan_in),
+    .scan_out        (scan_out)
+  );
+
+  // clocks: the core's starts at a phase that is not a multiple of the
+  // ring's, and 12 core periods are not one ring period, so the phase of
+  // the two drifts through every pass
+  initial begin
+    #0.137;
+    forever #(CORE_PERIOD_NS / 2.0) core_clk = !core_clk;
+  end
+
+  initial forever #(RING_PERIOD_NS / 2.0) ring_clk = !ring_clk;
+
+  int errors = 0;
+
+  // +late=toggle or +late=reset: the core's synchronizer of the commit
+  // toggle, or of the ring's reset, takes a change one core cycle later
+  // than the other, as when its first stage resolves late or the crossing
+  // arrives just after a core edge
+  string late = "none";
+  logic toggle_late, reset_late;
+  always @(posedge core_clk) begin
+    toggle_late <= dut.ring_toggle;
+    reset_late <= dut.ring_rst_q;
+  end
+  initial begin
+    void'($value$plusargs("late=%s", late));
+    if (late == "toggle") force dut.u_cfg.ring_toggle = toggle_late;
+    else if (late == "reset") force dut.u_cfg.ring_rst = reset_late;
+    else if (late != "none") begin
+      $display("RING RESET FAIL: +late=%s is not none, toggle or reset", late);
+      $finish;
+    end
+  end
+
+  task automatic fail(string message);
+    errors++;
+    $display("RING RESET FAIL at %0.3f ns: %s", $realtime, message);
+    if (errors >= MAX_ERRORS) begin
+      $display("RING RESET FAIL stopping after %0d errors", errors);
+      $finish;
+    end
+  endtask
+
+  // one leaf of the committed cases: four vertex and four triangle beats
+  string case_dir = "tests/cases/commits";
+  logic [47:0]  leaf_mem [4096];
+  logic [703:0] vtx_mem [16384];
+  logic [255:0] tri_mem [16384];
+  int vtx_first, vtx_beats, tri_first, tri_beats;
+
+  // ring side
+  task automatic ring_edge_drive();
+    @(posedge ring_clk);
+    #(RING_DRIVE_NS);
+  endtask
+
+  task automatic ring_shift_config(logic [47:0] value);
+    for (int i = 5; i >= 0; i--) begin
+      ring_edge_drive();
+      ring_in = value[8*i +: 8];
+      ring_in_shift = 1'b1;
+    end
+    ring_edge_drive();
+    ring_in_shift = 1'b0;
+    ring_in = '0;
+  endtask
+
+  task automatic ring_commit();
+    ring_edge_drive();
+    ring_in_commit = 1'b1;
+    ring_edge_drive();
+    ring_in_commit = 1'b0;
+  endtask
+
+  // core side: leaves are driven after the falling edge of core_clk
+  bit   traffic = 1'b0;
+  bit   sending = 1'b0;
+  int   leaves_sent = 0;
+  int   leaves_out = 0;
+  logic [7:0] leaf_format [$];
+
+  task automatic send_leaf();
+    int v, t;
+    v = 0;
+    t = 0;
+    sending = 1'b1;
+    @(negedge core_clk);
+    while (v < vtx_beats || t < tri_beats) begin
+      vtx_valid = v < vtx_beats;
+      tri_valid = t < tri_beats;
+      if (vtx_valid) {vtx_box, vtx_data} = vtx_mem[vtx_first + v];
+      if (tri_valid) tri_data = tri_mem[tri_first + t];
+      @(posedge core_clk);
+      if (vtx_valid && vtx_ready) v++;
+      if (tri_valid && tri_ready) t++;
+      @(negedge core_clk);
+    end
+    vtx_valid = 1'b0;
+    tri_valid = 1'b0;
+    leaves_sent++;
+    sending = 1'b0;
+  endtask
+
+  // output: every block is two beats, the header in the first; a leaf ends
+  // with the block whose header has its last bit set
+  bit out_second = 1'b0;
+  logic [7:0] out_format;
+  always @(posedge core_clk) begin
+    if (core_rst_n && blk_valid === 1'b1 && blk_ready) begin
+      if (!out_second) begin
+        if (blk_data[0] !== 1'b0)
+          fail($sformatf("error block for leaf %0d (header %h)", leaves_out, blk_data[63:0]));
+        if (leaves_out == leaf_format.size()) begin
+          leaf_format.push_back(blk_data[36:29]);
+        end else if (blk_data[36:29] !== leaf_format[leaves_out]) begin
+          fail($sformatf("leaf %0d: block with format %02h after one with %02h",
+                         leaves_out, blk_data[36:29], leaf_format[leaves_out]));
+        end
+        if (blk_data[1] === 1'b1) leaves_out++;
+      end
+      out_second = !out_second;
+    end
+  end
+
+  task automatic wait_leaves_out();
+    int waited = 0;
+    while (leaves_out < leaves_sent) begin
+      @(posedge core_clk);
+      waited++;
+      if (waited > LEAF_WAIT) begin
+        fail($sformatf("%0d of %0d leaves out after %0d core cycles", leaves_out, leaves_sent, LEAF_WAIT));
+        $finish;
+      end
+    end
+  endtask
+
+  // a leaf sent now and packed with the given configuration
+  task automatic check_leaf(logic [47:0] value, string what);
+    int first;
+    first = leaves_out;
+    send_leaf();
+    wait_leaves_out();
+    if (leaf_format[first] !== value[15:8])
+      fail($sformatf("%s: leaf %0d packed with format %02h, expected %02h",
+                     what, first, leaf_format[first], value[15:8]));
+  endtask
+
+  task automatic traffic_loop();
+    forever begin
+      if (traffic) send_leaf();
+      else @(negedge core_clk);
+    end
+  endtask
+
+  // one pass: a commit sampled on ring_clk edge `edge_n` after the pin
+  // falls `phase` ns after edge 0
+  int taken_count = 0;
+  int ignored_count = 0;
+
+  task automatic pass(int edge_n, real phase, bit with_traffic);
+    bit passed;
+    int first_out;
+    string what;
+    what = $sformatf("edge %0d, pin %0.1f ns after edge 0, %s", edge_n, phase,
+                     with_traffic ? "traffic" : "no traffic");
+
+    // configuration A in use, B in the bytes
+    ring_shift_config(CFG_A);
+    ring_commit();
+    repeat (4) @(posedge ring_clk);
+    check_leaf(CFG_A, {what, ", before"});
+    ring_shift_config(CFG_B);
+    repeat (2) @(posedge ring_clk);
+
+    first_out = leaves_out;
+    traffic = with_traffic;
+
+    // edge 0, then the pin falls; the commit is driven after edge
+    // edge_n - 1 so that edge edge_n samples it
+    @(posedge ring_clk);
+    fork
+      begin
+        #(phase);
+        ring_rst_n = 1'b0;
+        #(RING_RESET_LEN * RING_PERIOD_NS);
+        ring_rst_n = 1'b1;
+      end
+      begin
+        if (edge_n > 1) repeat (edge_n - 1) @(posedge ring_clk);
+        #(RING_DRIVE_NS);
+        ring_in_commit = 1'b1;
+        @(posedge ring_clk);
+        #(RING_DRIVE_NS);
+        ring_in_commit = 1'b0;
+        passed = ring_out_commit === 1'b1;
+      end
+    join
+    // the ring leaves reset four of its cycles after the pin rises
+    repeat (6) @(posedge ring_clk);
+    repeat (40) @(posedge core_clk);
+    traffic = 1'b0;
+    @(negedge core_clk);
+    while (sending) @(negedge core_clk);
+    wait_leaves_out();
+
+    if (passed) taken_count++;
+    else ignored_count++;
+
+    // the commit is taken on edges 1 to LAST_TAKEN, ignored later
+    if (passed && edge_n > LAST_TAKEN)
+      fail($sformatf("%s: commit passed on on ring_out_commit", what));
+    if (!passed && edge_n <= LAST_TAKEN)
+      fail($sformatf("%s: commit not passed on on ring_out_commit", what));
+
+    // every leaf sent since: A, then the commit's B if it was passed on
+    for (int i = first_out; i < leaves_out; i++) begin
+      if (leaf_format[i] !== CFG_A[15:8] && !(passed && leaf_format[i] === CFG_B[15:8]))
+        fail($sformatf("%s: leaf %0d during the reset packed with format %02h", what, i, leaf_format[i]));
+      if (i > first_out && leaf_format[i - 1] === CFG_B[15:8] && leaf_format[i] === CFG_A[15:8])
+        fail($sformatf("%s: leaf %0d went back from B to A", what, i));
+    end
+    if (passed) check_leaf(CFG_B, {what, ", after a commit passed on"});
+    else check_leaf(CFG_A, {what, ", after a commit not passed on"});
+
+    // the first commit after the ring's release applies
+    ring_shift_config(CFG_C);
+    ring_commit();
+    repeat (4) @(posedge ring_clk);
+    check_leaf(CFG_C, {what, ", commit after the release"});
+  endtask
+
+  initial begin
+    void'($value$plusargs("case_dir=%s", case_dir));
+    $readmemh({case_dir, "/leaves.hex"}, leaf_mem);
+    $readmemh({case_dir, "/vtx.hex"}, vtx_mem);
+    $readmemh({case_dir, "/tri.hex"}, tri_mem);
+    vtx_first = int'(leaf_mem[0][47:32]);
+    vtx_beats = int'(leaf_mem[0][31:24]);
+    tri_first = int'(leaf_mem[0][23:8]);
+    tri_beats = int'(leaf_mem[0][7:0]);
+    if (leaf_mem[0] === 'x || vtx_beats == 0 || vtx_beats > 4 || tri_beats == 0 || tri_beats > 4) begin
+      fail($sformatf("no leaf read from %s", case_dir));
+      $finish;
+    end
+
+    // power-up: both resets from the start, the core's 100 cycles
+    fork
+      begin
+        #(RING_RESET_LEN * RING_PERIOD_NS + 1.0);
+        ring_rst_n = 1'b1;
+      end
+      begin
+        #(100 * CORE_PERIOD_NS);
+        core_rst_n = 1'b1;
+      end
+    join
+    repeat (8) @(posedge ring_clk);
+    fork
+      traffic_loop();
+    join_none
+
+    for (int with_traffic = 0; with_traffic < 2; with_traffic++)
+      for (int e = 1; e <= EDGES; e++)
+        for (int p = 0; p < N_PHASES; p++)
+          pass(e, PHASES[p], with_traffic[0]);
+
+    $display("ring_reset_tb: late %s, %0d passes, %0d commits passed on, %0d ignored, %0d leaves",
+             late, taken_count + ignored_count, taken_count, ignored_count, leaves_out);
+    if (taken_count == 0 || ignored_count == 0)
+      fail("the passes did not see both outcomes");
+    if (errors == 0) $display("RING RESET PASS");
+    else $display("RING RESET FAIL with %0d errors", errors);
+    $finish;
+  end
+
+  initial begin
+    #2000000;
+    fail("time limit of 2 ms reached");
+    $finish;
+  end
+
+endmodule
