@@ -2,7 +2,7 @@
 # Build and run the ring-reset testbench (tb/ring_reset_tb.sv) on the RTL
 # in design.json, with the simulation models of the macros and the clock
 # gate. Passes only on the line RING RESET PASS and exit status 0.
-# Three runs: +late=none, +late=toggle and +late=reset.
+# Four runs: +late=none, toggle, toggle2 and reset.
 # Usage: scripts/ring_reset_test.sh [plusargs ...]
 set -euo pipefail
 
@@ -19,9 +19,9 @@ if ! verilator --binary --timing -j 2 -Wno-fatal --top-module ring_reset_tb --ti
   exit 1
 fi
 
-# three runs: both synchronizers in step, then each one a core cycle late
+# four runs: both synchronizers in step, then each one late
 failed=0
-for late in none toggle reset; do
+for late in none toggle toggle2 reset; do
   log="$out/run_$late.log"
   set +e
   timeout 600 "$out/obj/Vring_reset_tb" "+late=$late" "$@" > "$log" 2>&1
@@ -34,7 +34,7 @@ for late in none toggle reset; do
   fi
 done
 if [ $failed -ne 0 ]; then
-  echo "ring_reset_test: FAIL, $failed of 3 runs"
+  echo "ring_reset_test: FAIL, $failed of 4 runs"
   exit 1
 fi
-echo "ring_reset_test: PASS, 3 of 3 runs"
+echo "ring_reset_test: PASS, 4 of 4 runs"

@@ -24,6 +24,20 @@
 // Each pass runs once with no traffic during the reset and once with
 // leaves sent back to back through it, at a core period of 0.833 ns.
 //
+// Then, for the same paragraph, it checks the other edges around a ring
+// reset: a shift on edges 1 to 6 after the pin falls is passed on (on
+// ring_out_shift) on edges 1 to 3 only; a shift or a commit on edges 1 to
+// 6 after the pin rises is ignored on edges 1 to 3 and taken from edge 4,
+// and a commit taken there applies the reset values the ring then holds.
+//
+// Last, for the interface's Configuration paragraph, it commits under
+// back-to-back leaves and measures, for each leaf, the rising core_clk
+// edges from the ring_clk edge that sampled the commit to the one that
+// took the leaf's first vertex beat: no leaf that started before that
+// edge, and none from COMMIT_EDGES core edges after it, may be packed
+// with the wrong configuration. The run prints the largest count at which
+// a leaf still had the configuration before.
+//
 // With +late=toggle or +late=reset one of the core's two synchronizers
 // takes its change a core cycle after the other, as silicon may.
 //
@@ -106,33 +120,55 @@ module ring_reset_tb;
   // clocks: the core's starts at a phase that is not a multiple of the
   // ring's, and 12 core periods are not one ring period, so the phase of
   // the two drifts through every pass
+  localparam real CORE_START_NS = 0.137;
   initial begin
-    #0.137;
-    forever #(CORE_PERIOD_NS / 2.0) core_clk = !core_clk;
+    #(CORE_START_NS);
+    forever begin
+      core_clk = 1'b1;
+      #0.417;
+      core_clk = 1'b0;
+      #0.416;
+    end
   end
+
+  // rising core_clk edges up to time t
+  function automatic int core_edges_to(real t);
+    return int'($floor((t - CORE_START_NS) / CORE_PERIOD_NS + 1.0e-6)) + 1;
+  endfunction
 
   initial forever #(RING_PERIOD_NS / 2.0) ring_clk = !ring_clk;
 
   int errors = 0;
 
   // +late=toggle or +late=reset: the core's synchronizer of the commit
-  // toggle, or of the ring's reset, takes a change one core cycle later
-  // than the other, as when its first stage resolves late or the crossing
-  // arrives just after a core edge
+  // toggle, or of the ring's reset, sees its change 0.832 ns late, just
+  // under a core period, which is the bound on each crossing's delay, so
+  // it can take the change a core edge after the other synchronizer does.
+  // +late=toggle2: the toggle 1.665 ns late, that bound and a first stage
+  // that resolves a cycle late.
+  // The first stage of the synchronizer is forced to a copy that samples
+  // the delayed signal, so that nothing else in the block sees the delay.
   string late = "none";
-  logic toggle_late, reset_late;
+  real late_ns = 0.0;
+  logic toggle_late, reset_late, toggle_stage1, reset_stage1;
+  always @(dut.u_ring.toggle_q) toggle_late <= #(late_ns) dut.u_ring.toggle_q;
+  always @(dut.ring_rst_q) reset_late <= #(late_ns) dut.ring_rst_q;
   always @(posedge core_clk) begin
-    toggle_late <= dut.ring_toggle;
-    reset_late <= dut.ring_rst_q;
+    toggle_stage1 <= toggle_late;
+    reset_stage1 <= reset_late;
   end
   initial begin
     void'($value$plusargs("late=%s", late));
-    if (late == "toggle") force dut.u_cfg.ring_toggle = toggle_late;
-    else if (late == "reset") force dut.u_cfg.ring_rst = reset_late;
+    if (late == "toggle" || late == "reset") late_ns = 0.832;
+    else if (late == "toggle2") late_ns = 1.665;
     else if (late != "none") begin
-      $display("RING RESET FAIL: +late=%s is not none, toggle or reset", late);
+      $display("RING RESET FAIL: +late=%s is not none, toggle, toggle2 or reset", late);
       $finish;
     end
+    if (late == "toggle") COMMIT_EDGES = 6;
+    if (late == "toggle2") COMMIT_EDGES = 7;
+    if (late == "toggle" || late == "toggle2") force dut.u_cfg.u_toggle_sync.stage1_q = toggle_stage1;
+    if (late == "reset") force dut.u_cfg.u_ring_rst_sync.stage1_q = reset_stage1;
   end
 
   task automatic fail(string message);
@@ -181,6 +217,7 @@ module ring_reset_tb;
   int   leaves_sent = 0;
   int   leaves_out = 0;
   logic [7:0] leaf_format [$];
+  real  leaf_start [$];
 
   task automatic send_leaf();
     int v, t;
@@ -194,6 +231,7 @@ module ring_reset_tb;
       if (vtx_valid) {vtx_box, vtx_data} = vtx_mem[vtx_first + v];
       if (tri_valid) tri_data = tri_mem[tri_first + t];
       @(posedge core_clk);
+      if (vtx_valid && vtx_ready && v == 0) leaf_start.push_back($realtime);
       if (vtx_valid && vtx_ready) v++;
       if (tri_valid && tri_ready) t++;
       @(negedge core_clk);
@@ -332,6 +370,124 @@ module ring_reset_tb;
     check_leaf(CFG_C, {what, ", commit after the release"});
   endtask
 
+  // edges around a ring reset, other than the commit on the fall
+  localparam int LAST_SHIFT_TAKEN   = 3;
+  localparam int FIRST_TAKEN_AFTER  = 4;
+  localparam logic [47:0] CFG_RESET = {32'h0000_0000, 8'h00, 8'h04};
+
+  // a shift sampled on edge edge_n after the pin falls phase ns after edge 0
+  task automatic shift_pass(int edge_n, real phase);
+    bit passed;
+    string what;
+    what = $sformatf("shift on edge %0d after the fall, pin %0.1f ns after edge 0", edge_n, phase);
+    @(posedge ring_clk);
+    fork
+      begin
+        #(phase);
+        ring_rst_n = 1'b0;
+        #(RING_RESET_LEN * RING_PERIOD_NS);
+        ring_rst_n = 1'b1;
+      end
+      begin
+        if (edge_n > 1) repeat (edge_n - 1) @(posedge ring_clk);
+        #(RING_DRIVE_NS);
+        ring_in = 8'h5a;
+        ring_in_shift = 1'b1;
+        @(posedge ring_clk);
+        #(RING_DRIVE_NS);
+        ring_in_shift = 1'b0;
+        passed = ring_out_shift === 1'b1;
+      end
+    join
+    repeat (6) @(posedge ring_clk);
+    if (passed != (edge_n <= LAST_SHIFT_TAKEN))
+      fail($sformatf("%s: %s on ring_out_shift", what, passed ? "passed on" : "not passed on"));
+  endtask
+
+  // a shift or a commit sampled on edge edge_n after the pin rises phase ns
+  // after the edge before; configuration A is in use and a taken commit
+  // applies the reset values
+  task automatic release_pass(int edge_n, real phase, bit commit);
+    bit passed;
+    string what;
+    what = $sformatf("%s on edge %0d after the rise, pin %0.1f ns after the edge before",
+                     commit ? "commit" : "shift", edge_n, phase);
+    ring_shift_config(CFG_A);
+    ring_commit();
+    repeat (4) @(posedge ring_clk);
+    check_leaf(CFG_A, {what, ", before"});
+    @(posedge ring_clk);
+    #(RING_DRIVE_NS);
+    ring_rst_n = 1'b0;
+    repeat (RING_RESET_LEN) @(posedge ring_clk);
+    #(phase);
+    ring_rst_n = 1'b1;
+    if (edge_n > 1) repeat (edge_n - 1) @(posedge ring_clk);
+    @(negedge ring_clk);
+    if (commit) ring_in_commit = 1'b1;
+    else begin
+      ring_in = 8'ha5;
+      ring_in_shift = 1'b1;
+    end
+    @(posedge ring_clk);
+    #(RING_DRIVE_NS);
+    ring_in_commit = 1'b0;
+    ring_in_shift = 1'b0;
+    passed = commit ? ring_out_commit === 1'b1 : ring_out_shift === 1'b1;
+    repeat (4) @(posedge ring_clk);
+    if (passed != (edge_n >= FIRST_TAKEN_AFTER))
+      fail($sformatf("%s: %s", what, passed ? "passed on" : "not passed on"));
+    if (commit) begin
+      if (passed) check_leaf(CFG_RESET, {what, ", passed on"});
+      else check_leaf(CFG_A, {what, ", not passed on"});
+    end
+  endtask
+
+  // Commit timing under back-to-back leaves. With both synchronizers in
+  // step a leaf started on the fifth core edge after the ring edge or later
+  // has the commit; one edge later for each core period by which the
+  // toggle's change is late (set with +late above).
+  int COMMIT_EDGES = 5;
+  localparam int TIMING_COMMITS = 120;
+  int old_edges_max = -1000;
+
+  task automatic timing_pass(int n, logic [47:0] cfg_old, logic [47:0] cfg_new);
+    real edge_time;
+    int first, k;
+    first = leaves_out;
+    ring_shift_config(cfg_new);
+    // leaves start at a different core edge against the ring's each time
+    repeat (n % 11) @(posedge core_clk);
+    traffic = 1'b1;
+    repeat (3) @(posedge ring_clk);
+    #(RING_DRIVE_NS);
+    ring_in_commit = 1'b1;
+    @(posedge ring_clk);
+    edge_time = $realtime;
+    #(RING_DRIVE_NS);
+    ring_in_commit = 1'b0;
+    repeat (3) @(posedge ring_clk);
+    traffic = 1'b0;
+    @(negedge core_clk);
+    while (sending) @(negedge core_clk);
+    wait_leaves_out();
+    for (int i = first; i < leaves_out; i++) begin
+      k = core_edges_to(leaf_start[i]) - core_edges_to(edge_time);
+      if (leaf_start[i] <= edge_time) begin
+        if (leaf_format[i] !== cfg_old[15:8])
+          fail($sformatf("commit %0d: leaf %0d started before the commit's ring edge and packed with format %02h",
+                         n, i, leaf_format[i]));
+      end else if (leaf_format[i] === cfg_old[15:8]) begin
+        if (k > old_edges_max) old_edges_max = k;
+        if (k >= COMMIT_EDGES)
+          fail($sformatf("commit %0d: leaf %0d started %0d core edges after the commit's ring edge and packed with the configuration before",
+                         n, i, k));
+      end else if (leaf_format[i] !== cfg_new[15:8]) begin
+        fail($sformatf("commit %0d: leaf %0d packed with format %02h", n, i, leaf_format[i]));
+      end
+    end
+  endtask
+
   initial begin
     void'($value$plusargs("case_dir=%s", case_dir));
     $readmemh({case_dir, "/leaves.hex"}, leaf_mem);
@@ -366,6 +522,24 @@ module ring_reset_tb;
       for (int e = 1; e <= EDGES; e++)
         for (int p = 0; p < N_PHASES; p++)
           pass(e, PHASES[p], with_traffic[0]);
+
+    for (int e = 1; e <= EDGES; e++)
+      for (int p = 0; p < N_PHASES; p++)
+        shift_pass(e, PHASES[p]);
+    for (int c = 0; c < 2; c++)
+      for (int e = 1; e <= EDGES; e++)
+        for (int p = 0; p < N_PHASES; p++)
+          release_pass(e, PHASES[p], c[0]);
+
+    // configuration A is in use after the last release pass or its check
+    ring_shift_config(CFG_A);
+    ring_commit();
+    repeat (4) @(posedge ring_clk);
+    check_leaf(CFG_A, "before the commit timing");
+    for (int n = 0; n < TIMING_COMMITS; n++)
+      timing_pass(n, n % 2 ? CFG_B : CFG_A, n % 2 ? CFG_A : CFG_B);
+    $display("ring_reset_tb: late %s, commit timing: a leaf started %0d core edges after the commit's ring edge still had the configuration before, none from %0d",
+             late, old_edges_max, COMMIT_EDGES);
 
     $display("ring_reset_tb: late %s, %0d passes, %0d commits passed on, %0d ignored, %0d leaves",
              late, taken_count + ignored_count, taken_count, ignored_count, leaves_out);
