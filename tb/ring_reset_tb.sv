@@ -400,8 +400,8 @@ module ring_reset_tb;
       end
     join
     repeat (6) @(posedge ring_clk);
-    if (passed != (edge_n <= LAST_SHIFT_TAKEN))
-      fail($sformatf("%s: %s on ring_out_shift", what, passed ? "passed on" : "not passed on"));
+    if (passed && edge_n > LAST_SHIFT_TAKEN) fail($sformatf("%s: passed on on ring_out_shift", what));
+    if (!passed && edge_n <= LAST_SHIFT_TAKEN) fail($sformatf("%s: not passed on on ring_out_shift", what));
   endtask
 
   // a shift or a commit sampled on edge edge_n after the pin rises phase ns
@@ -410,8 +410,8 @@ module ring_reset_tb;
   task automatic release_pass(int edge_n, real phase, bit commit);
     bit passed;
     string what;
-    what = $sformatf("%s on edge %0d after the rise, pin %0.1f ns after the edge before",
-                     commit ? "commit" : "shift", edge_n, phase);
+    what = $sformatf("on edge %0d after the rise, pin %0.1f ns after the edge before", edge_n, phase);
+    what = commit ? {"commit ", what} : {"shift ", what};
     ring_shift_config(CFG_A);
     ring_commit();
     repeat (4) @(posedge ring_clk);
@@ -435,8 +435,8 @@ module ring_reset_tb;
     ring_in_shift = 1'b0;
     passed = commit ? ring_out_commit === 1'b1 : ring_out_shift === 1'b1;
     repeat (4) @(posedge ring_clk);
-    if (passed != (edge_n >= FIRST_TAKEN_AFTER))
-      fail($sformatf("%s: %s", what, passed ? "passed on" : "not passed on"));
+    if (passed && edge_n < FIRST_TAKEN_AFTER) fail($sformatf("%s: passed on", what));
+    if (!passed && edge_n >= FIRST_TAKEN_AFTER) fail($sformatf("%s: not passed on", what));
     if (commit) begin
       if (passed) check_leaf(CFG_RESET, {what, ", passed on"});
       else check_leaf(CFG_A, {what, ", not passed on"});
