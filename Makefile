@@ -123,7 +123,7 @@ bench:
 # a commit against a ring reset, on each of the six ring_clk edges after
 # the pin falls (tb/ring_reset_tb.sv), beside the locked testbench
 ring-reset:
-	RING_RESET_OUT=$(BUILD)/ring_reset bash scripts/ring_reset_test.sh
+	RING_RESET_OUT=$(BUILD)/ring_reset bash tools/ring_reset_test.sh
 
 bench-signoff:
 	$(SIGNOFF) run $(LEVEL_CONFIG) --only lock,design,bench,coverage,mutants -j 8 --out $(BUILD)/signoff/function
