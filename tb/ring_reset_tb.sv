@@ -1,48 +1,4 @@
-// Ring reset against a commit: a testbench of its own beside the main one.
-//
-// The interface's Configuration and Resets paragraphs say that a commit
-// the block takes (copies to the shadow and passes on, on
-// ring_out_commit) is applied at the next leaf boundary, and that a ring
-// reset alone does not change the configuration the core uses. So a
-// commit that arrives while ring_rst_n falls must either be taken (passed
-// on and applied) or ignored (not passed on, configuration unchanged).
-//
-// For each of ring_clk edges 1 to 6 after ring_rst_n falls (edge 0 is the
-// last edge before the fall) and for several phases of the fall between
-// edges 0 and 1, the run
-//   1. commits configuration A and checks that a leaf is packed with it,
-//   2. shifts configuration B in without a commit,
-//   3. lowers ring_rst_n for 8 ring cycles, with ring_in_commit high for
-//      the one cycle sampled on the chosen edge, and notes whether
-//      ring_out_commit passed that commit on,
-//   4. after the ring's release checks the leaves: B where the commit was
-//      passed on, A where it was not, never A after B,
-//   5. commits configuration C and checks that the next leaf is packed
-//      with it.
-// It also checks the edges themselves against the interface's Resets
-// paragraph: a commit is taken on edges 1 and 2 and ignored from edge 3.
-// Each pass runs once with no traffic during the reset and once with
-// leaves sent back to back through it, at a core period of 0.833 ns.
-//
-// Then, for the same paragraph, it checks the other edges around a ring
-// reset: a shift on edges 1 to 6 after the pin falls is passed on (on
-// ring_out_shift) on edges 1 to 3 only; a shift or a commit on edges 1 to
-// 6 after the pin rises is ignored on edges 1 to 3 and taken from edge 4,
-// and a commit taken there applies the reset values the ring then holds.
-//
-// Last, for the interface's Configuration paragraph, it commits under
-// back-to-back leaves and measures, for each leaf, the rising core_clk
-// edges from the ring_clk edge that sampled the commit to the one that
-// took the leaf's first vertex beat: no leaf that started before that
-// edge, and none from COMMIT_EDGES core edges after it, may be packed
-// with the wrong configuration. The run prints the largest count at which
-// a leaf still had the configuration before.
-//
-// With +late=toggle or +late=reset one of the core's two synchronizers
-// takes its change a core cycle after the other, as silicon may.
-//
-// Usage: ring_reset_tb [+case_dir=DIR] [+late=none|toggle|reset]; prints
-// RING RESET PASS or FAIL.
+// Ring reset against shifts and commits, and commit timing
 `timescale 1ns/1ps
 
 module ring_reset_tb;
@@ -144,8 +100,9 @@ module ring_reset_tb;
   // toggle, or of the ring's reset, sees its change 0.832 ns late, just
   // under a core period, which is the bound on each crossing's delay, so
   // it can take the change a core edge after the other synchronizer does.
-  // +late=toggle2: the toggle 1.665 ns late, that bound and a first stage
-  // that resolves a cycle late.
+  // +late=toggle2: the toggle 1.9 ns late, that bound, a first stage that
+  // resolves a cycle late, and 0.23 ns for the difference between the
+  // insertion delays of the two clock trees.
   // The first stage of the synchronizer is forced to a copy that samples
   // the delayed signal, so that nothing else in the block sees the delay.
   string late = "none";
@@ -160,13 +117,13 @@ module ring_reset_tb;
   initial begin
     void'($value$plusargs("late=%s", late));
     if (late == "toggle" || late == "reset") late_ns = 0.832;
-    else if (late == "toggle2") late_ns = 1.665;
+    else if (late == "toggle2") late_ns = 1.9;
     else if (late != "none") begin
       $display("RING RESET FAIL: +late=%s is not none, toggle, toggle2 or reset", late);
       $finish;
     end
     if (late == "toggle") COMMIT_EDGES = 6;
-    if (late == "toggle2") COMMIT_EDGES = 7;
+    if (late == "toggle2") COMMIT_EDGES = 8;
     if (late == "toggle" || late == "toggle2") force dut.u_cfg.u_toggle_sync.stage1_q = toggle_stage1;
     if (late == "reset") force dut.u_cfg.u_ring_rst_sync.stage1_q = reset_stage1;
   end
@@ -293,8 +250,9 @@ module ring_reset_tb;
     end
   endtask
 
-  // one pass: a commit sampled on ring_clk edge `edge_n` after the pin
-  // falls `phase` ns after edge 0
+  // A commit sampled on edge edge_n after the pin falls phase ns after edge
+  // 0 must be either passed on and applied or ignored and not applied.
+  // Configuration A is in use and B in the bytes; C is committed after.
   int taken_count = 0;
   int ignored_count = 0;
 
@@ -443,10 +401,9 @@ module ring_reset_tb;
     end
   endtask
 
-  // Commit timing under back-to-back leaves. With both synchronizers in
-  // step a leaf started on the fifth core edge after the ring edge or later
-  // has the commit; one edge later for each core period by which the
-  // toggle's change is late (set with +late above).
+  // Commit timing under back-to-back leaves: a leaf started on the fifth
+  // core edge after the commit's ring edge or later has the commit, the
+  // sixth with +late=toggle and the eighth with +late=toggle2
   int COMMIT_EDGES = 5;
   localparam int TIMING_COMMITS = 120;
   int old_edges_max = -1000;
