@@ -249,8 +249,8 @@ The layout flow reads the same file with ``TPK_SDC_MODE=layout``, which
 leaves ``scan_en`` free so that shift paths get hold repair too.
 
 Port budgets are 410 ps of the core period at the inputs and 455 ps at
-the outputs, counted from the mean arrival (4 ns and 4.5 ns of the ring
-period on the ring's ports). Every input and output holds a minimum delay
+the outputs, counted from the mean arrival (4 ns of the ring period on
+the ring's inputs and outputs). Every input and output holds a minimum delay
 of 0 from that arrival, so the cluster must deliver its inputs no earlier
 than its own flops launch them at the block's mean arrival, and must keep
 the block's outputs at least until that edge. The timing models give the
@@ -315,7 +315,8 @@ them are the block's own synchronized crossings.
 
 Both resets are asynchronous at the pins and synchronized inside, so the
 cluster may drive them from any clock. Both clocks must run while a reset
-is held.
+is held, and ``core_clk`` whenever a commit can arrive, because a commit
+made while it stands can be lost.
 
 .. list-table::
    :header-rows: 1
@@ -349,7 +350,11 @@ latency. To configure the chain, shift 16 x 6 bytes, the farthest copy's
 first, and then send one commit pulse; commits must be at least two ring
 cycles apart. A copy applies a commit at its next leaf boundary after its
 pipeline drains, holding ``vtx_ready`` and ``tri_ready`` low meanwhile,
-so its streams stall for the time the pipeline takes to empty.
+so its streams stall for the time the pipeline takes to empty. Around a
+ring reset a copy takes or ignores shifts and commits by the ``ring_clk``
+edge that samples them (the interface's Resets section has the table),
+so the chain is configured again from the fourth ``ring_clk`` edge after
+``ring_rst_n`` rises.
 
 Scan
 ----

@@ -236,22 +236,22 @@ causes found are reported together.
    * - Cause bit
      - Rule broken
    * - 0
-     - more than four vertex beats (beats after the fourth are taken from the port and dropped)
+     - more than four vertex beats (beats after the fourth are taken from the port and dropped, and take part in no other check)
    * - 1
-     - more than four triangle beats (likewise dropped)
+     - more than four triangle beats (beats after the fourth are taken from the port and dropped, and take part in no other check)
    * - 2
      - a valid triangle names an id that no valid record of the leaf has
    * - 3
      - a coordinate of a valid record, or a box minimum, is infinite or NaN
    * - 4
-     - a box reciprocal is NaN, negative (other than -0) or -infinity
+     - a box reciprocal is NaN, negative (other than -0 or a negative subnormal) or -infinity
    * - 5
      - a triangle beat's leaf id differs from the vertex stream's
    * - 6
      - the leaf has no valid triangle
 
-A reciprocal of +0, -0, a subnormal or +infinity is legal and marks a flat
-axis, on which every code is 0 (a floor quad at z = 2.0, say, has a zero
+A reciprocal of +0, -0, a subnormal of either sign or +infinity is legal
+and marks a flat axis, on which every code is 0 (a floor quad at z = 2.0, say, has a zero
 z extent and a reciprocal of 0 or infinity).
 
 Quantization
@@ -479,13 +479,17 @@ a chain after all the bytes sent before it. Shift and commit in one cycle
 are not allowed; if both come, the commit copies the bytes from before
 that shift. Commits must be at least two ring cycles apart.
 
-The core takes a commit within three core cycles of seeing it and applies
-it at the next leaf boundary. It stops both input streams after the leaf
-that the vertex stream is in (``vtx_ready`` and ``tri_ready`` low once the
-triangle stream has caught up with it), waits until every leaf inside
-has left the packer, and then applies the new bytes to the next leaf.
-Every leaf is packed with one configuration. Blocks already packed keep
-flowing to ``blk_data`` meanwhile.
+The core applies a commit at the next leaf boundary. It stops both input
+streams after the leaf that the vertex stream is in (``vtx_ready`` and
+``tri_ready`` low once the triangle stream has caught up with it), waits
+until every leaf inside has left the packer, and then applies the new
+bytes to the next leaf. Every leaf is packed with one configuration.
+Blocks already packed keep flowing to ``blk_data`` meanwhile. A leaf whose
+first vertex beat is accepted 8 or more ``core_clk`` cycles after the
+``ring_clk`` edge that samples ``ring_in_commit`` is packed with that
+commit or a later one, and a leaf whose first vertex beat came before
+that edge with the configuration before it. A commit seen before the
+previous one is applied replaces it.
 
 Flow control and ordering
 -------------------------
@@ -522,18 +526,21 @@ Resets
      - the ring's bytes, shadow and toggle
    * - ``ring_rst_n``
      - 8 ``ring_clk`` cycles
-     - the ring's bytes, shadow and commit toggle
+     - sets the ring's bytes and shadow to the reset values and clears
+       the commit toggle
      - the configuration the core is using, and all core state
 
-Both clocks must run during a reset. At power-up both resets are
+Both clocks must run during a reset, and ``core_clk`` whenever a commit
+can arrive; a commit made while it stands can be lost. At power-up both
+resets are
 asserted together from the start, and no flip-flop holds a known value:
 the core's reset must then last until the ring's reset has come through
 the ring's synchronizer and register (3 ``ring_clk`` cycles) and through
 the core's synchronizer of it (about 33 ns in all at 833 ps), which the
 power-up minimum covers with a margin of about 1.7. A reset pin is taken through a
 synchronizer, so the block enters reset four cycles of its clock after
-the pin falls and leaves it four cycles after the pin rises; it behaves
-normally until then. From four ``core_clk`` cycles after ``core_rst_n``
+the pin falls and leaves it four cycles after the pin rises. It behaves
+normally until then, except for the ring's commits in the table below. From four ``core_clk`` cycles after ``core_rst_n``
 falls, ``vtx_ready``, ``tri_ready`` and ``blk_valid`` are low, and they
 stay low after it rises until the core has copied its configuration.
 After a core reset the core waits 40 cycles from the end of its own
@@ -545,17 +552,44 @@ and only then raises its readies. They rise about 50 ``core_clk`` cycles
 after ``core_rst_n`` rises, or at most 3 ``ring_clk`` cycles and 10
 ``core_clk`` cycles after ``ring_rst_n`` rises if that is later (46
 ``core_clk`` cycles at 0.833 ns), so within 80 ``core_clk`` cycles after
-the later of the two reset pins rises. The 40 cycles cover together
-resets for core periods of at most 0.909 ns and at least 0.70 ns. A
+the later of the two reset pins rises. A
 core reset comes back with the shadow's contents: the last commit, or
 the reset values if a ring reset has come since that commit. A core and
 a ring reset together come back with the reset values. A ring reset
-whose pin falls before ``core_rst_n`` rises, or up to 5 ``core_clk``
-cycles after, counts as together. One whose pin falls later, up to 20 ns
+whose pin falls before ``core_rst_n`` rises counts as together, and so
+does one whose pin falls up to 5 ``core_clk`` cycles after, at core
+periods of 0.80 ns or more. At 0.70 ns to 0.80 ns only the first is sure
+to. One whose pin falls later, up to 20 ns
 after ``core_rst_n`` rises, may count either way, depending on the
 phase of the two clocks, so the outcome is free there. One that falls
 later still is a ring reset alone.
-While ``ring_rst_n`` is low ``ring_in_shift`` and ``ring_in_commit`` are
-ignored and ``ring_out_shift`` and ``ring_out_commit`` are low. A ring
-reset alone does not change the configuration the core uses; the next
-commit applies the ring's bytes.
+Around a ring reset the ring takes or ignores shifts and commits by the
+``ring_clk`` edge that samples them, as below. Edge 1 is the first edge
+at which the ring's synchronizer takes the pin's new level. A taken
+shift or commit acts as in `Configuration`_ and is passed on, while an
+ignored one does neither. ``ring_out_shift`` and ``ring_out_commit`` are
+low from edge 4 after the fall to edge 4 after the rise.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sampled on
+     - ``ring_in_shift``
+     - ``ring_in_commit``
+   * - edges 1 and 2 after ``ring_rst_n`` falls
+     - taken
+     - taken
+   * - edge 3 after it falls
+     - taken
+     - ignored
+   * - edge 4 after it falls to edge 3 after it rises
+     - ignored
+     - ignored
+   * - edge 4 after it rises, and later
+     - taken
+     - taken
+
+A commit taken on edge 1 or 2 is applied even though the ring's reset
+then clears the shadow. A ring reset alone does not change the
+configuration the core uses, and the next commit applies the ring's
+bytes.

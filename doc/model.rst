@@ -155,12 +155,6 @@ Decisions
 The interface document is silent or unclear at the points below, and the
 model takes the reading given here. Each one is also noted in the code.
 
-#. Beats after the fourth of either stream are only counted. Their
-   records, triangles and leaf ids take part in no other check. The cases
-   keep these beats harmless (known ids, finite coordinates, the right leaf
-   id), so they pass under either reading.
-#. A negative subnormal reciprocal is read as -0. It marks a flat axis and
-   is not a cause 4 error.
 #. When *x* - *m* overflows binary32, rounding toward zero gives the
    largest finite value, as IEEE 754 does for this rounding direction. The
    edges case has such vertices (a box minimum of -3.4e38 with a reciprocal

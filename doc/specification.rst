@@ -303,6 +303,14 @@ applied at the next leaf boundary after the pipeline drains, with the
 input streams stopped after the leaf that the vertex stream is in, so
 that both streams stop after the same leaf and the pipeline can drain.
 
+In simulation, with both crossings taken on the first core edge, a leaf
+whose first vertex beat is accepted on the fifth core edge after the ring
+edge that sampled the commit, or later, has the commit. The interface
+gives 8 edges, which allows 1.9 ns for the toggle's crossing: its bound of
+one core period, a first synchronizer stage that resolves a cycle late,
+and 0.23 ns for the difference between the two clock trees' insertion
+delays. The ring-reset testbench measures both counts.
+
 Clocks, resets and modes
 ------------------------
 
@@ -358,16 +366,30 @@ A ring reset whose pin falls before ``core_rst_n`` rises reaches
 cycles at 0.833 ns and 36 at 0.909 ns, so it is always seen and the core
 comes back with the reset values. The window is counted in core cycles,
 so this argument holds for core periods of at most 0.909 ns and at least
-0.70 ns (30 ns in 43 cycles). If the ring's reset comes back before the
+0.70 ns (30 ns in 43 cycles). A pin that falls up to 5 core cycles after
+``core_rst_n`` rises is seen the same way at 0.79 ns or more (30 ns in 38
+cycles), so the interface counts it as together from 0.80 ns. If the ring's reset comes back before the
 copy is done, ``u_cfg`` waits for the ring again and copies as soon as
 the ring is out of reset and the window has passed; the window does not
 start again, because every ring reset that overlapped the core's has been
 seen by its end. The readies are back about 50 core cycles after
 ``core_rst_n`` rises, or at most 3 ring cycles and 10 core cycles after
 ``ring_rst_n`` rises if that is later (46 core cycles at 0.833 ns, 43 at
-0.909 ns). A ring reset alone clears the ring's bytes, shadow and toggle;
-the core masks the toggle while its copy of the ring's reset is asserted
-and reloads it on release, so the configuration in use does not change.
+0.909 ns). A ring reset alone sets the ring's bytes and shadow to the
+reset values and clears the toggle. The core masks the toggle while its
+copy of the ring's reset (``ring_rst_q``) is asserted and reloads it on
+release, so the configuration in use does not change.
+
+The mask and the toggle cross through separate synchronizers, so they
+must never change on the same ring edge, or the core could see them in
+either order. ``u_ring`` therefore ignores a commit from the edge at which
+``ring_rst_q`` rises, by gating ``ring_in_commit`` with ``ring_rst``, which
+rises one edge earlier. A commit taken before that moves the toggle at
+least one ring cycle ahead of the mask and is applied. The reset clears
+the toggle one edge after ``ring_rst_q`` rises, and on release ``u_ring``
+leaves reset one edge after ``ring_rst_q`` falls. Shifts cross nothing,
+so they are taken up to the edge before ``u_ring`` enters reset. The
+interface's Resets section gives the resulting edges.
 
 Full scan: every flip-flop is a scan flop (SDFH, whose QN output makes
 chains invert), stitched by location into 16 chains after global
@@ -676,6 +698,17 @@ same top, which its coverage and mutant checks use and its bench check
 does not. ``make bench`` runs all sixteen. From release 2.0 the testbench
 and its cases are held as they stood at release 1.1, and the design
 meets them unchanged, with the bench's clock at 0.833 ns.
+
+A second testbench beside the held one, ``tb/ring_reset_tb.sv``, drives a
+ring reset against shifts and commits on each of the six ``ring_clk``
+edges after the pin falls and after it rises, at five phases of the pin,
+with and without traffic, and checks that a commit is applied exactly
+when ``ring_out_commit`` passed it on. It also commits under back-to-back
+leaves and checks the first leaf that must have the commit. It runs four
+times, with the core's two synchronizers in step, with the toggle's
+0.832 ns or 1.9 ns late, and with the ring reset's 0.832 ns late, each
+forced at the synchronizer's first stage so that nothing else sees the
+delay (``make ring-reset``, run by ``make bench`` and CI).
 
 Assertions in the RTL cover the probe latency and the strip former's
 staging schedule. A four-state simulation checks that no control output
