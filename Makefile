@@ -35,14 +35,14 @@ $(TECH_DIR)/tech.mk: $(PROJECT)/scripts/tech_setup.py
 
 include $(PROJECT)/tools/flow.mk
 
-# NEXT_LAYOUT=1 builds the candidate for the layout after release 2.0
-# (runs/16_next_layout.rst): the platform's hold buffers at the tree stage
-# with the port buffers kept from its repair, and an ECO stage that sizes
-# port buffers from 85% of the slew limit and checks again after routing.
-# The default, 0, builds the release 2.0 layout. The setting goes to the
-# layout stages in a file that changes only when the setting does, so a
-# stage is redone when it changes.
-NEXT_LAYOUT ?= 0
+# NEXT_LAYOUT=1, the default from release 2.1, builds the layout first
+# tried after release 2.0 (runs/16_next_layout.rst): the platform's hold
+# buffers at the tree stage with the port buffers kept from its repair, and
+# an ECO stage that sizes port buffers from 85% of the slew limit and
+# checks again after routing. NEXT_LAYOUT=0 builds with release 2.0's flow.
+# The setting goes to the layout stages in a file that changes only when
+# the setting does, so a stage is redone when it changes.
+NEXT_LAYOUT ?= 1
 LAYOUT_OPTIONS := $(TPK_OUT)/layout_options.tcl
 .PHONY: layout-options
 layout-options:

@@ -22,7 +22,7 @@ source $::env(TPK_SDC_FILE)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# The candidate for the next layout (NEXT_LAYOUT=1, runs/16_next_layout.rst)
+# From release 2.1 (NEXT_LAYOUT=1, runs/16_next_layout.rst) the flow
 # lets the tree stage's repair use the platform's four RVT hold buffers,
 # which its don't-use pattern bars: at FF they give 11.6 to 33.8 ps a cell
 # in the area of a BUFx2 to BUFx4. The port buffers are kept from that

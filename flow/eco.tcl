@@ -75,7 +75,7 @@ proc tpk_eco::slow_port_buffers {} {
   return [dict values $found]
 }
 
-# In the candidate for the next layout (NEXT_LAYOUT=1): the sign-off
+# From release 2.1 (NEXT_LAYOUT=1): the sign-off
 # command read up to 33 ps (11%) more slew at a port buffer than this
 # stage's extraction of the same layout (runs/16_next_layout.rst), so a
 # port buffer counts as slow from TPK_ECO_SLEW_SHARE of the limit (0.85) on.
