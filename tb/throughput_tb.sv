@@ -1,19 +1,4 @@
-// Throughput probe of lytham_tpk: one case folder (the format of
-// tests/cases, written by tests/throughput_probe.py) sent back to back at
-// full rate under the reset configuration, blk_ready high throughout.
-// Reports cycles per leaf from the first accepted vertex beat of the first
-// leaf to the first accepted vertex beat of the last leaf, and checks every
-// output block against the model's, in order.
-//
-// Plusargs: +case_dir=DIR (a folder with size.hex, leaves.hex, vtx.hex,
-// tri.hex, count.hex, blk.hex), +period_ns=P (core period, 0.833 by
-// default), +warm=W (leaves left out of the steady figure, 16 by default),
-// +show=K (print up to K leaves whose start came more than four cycles
-// after the one before, 0 by default), +dump (one line per leaf: its first
-// beat's cycle at the port and at the dedup, and its last block's cycle),
-// +beats (one line per vertex beat that the dedup takes, with its cycle). The "dedup" figure is the same
-// measure on the leaves' first beats as the dedup takes them from the lanes
-// (u_dedup.accept), which tests/throughput_probe.py's queue model predicts.
+// Throughput probe: one case folder back to back at full rate
 `timescale 1ns/1ps
 
 module throughput_tb;

@@ -1,30 +1,5 @@
 #!/usr/bin/env python3
-"""Leaf classes for the throughput probe (scripts/throughput_probe.sh).
-
-Each class is a stream of well-formed leaves of four vertex beats (16
-valid records) and four triangle beats (12 triangles), each of which the
-model packs into exactly one block under the reset configuration (seed 0,
-format 0x00, depth 4). The classes differ in how the leaves' codes fall
-on the dedup's banks: the bank of a code is bits 2:0 of its 11-bit hash
-address, and every first lane of a code within one vertex beat takes one
-place in its bank's queue (rtl/tpk_dedup.sv), so a code that appears in
-several beats of a leaf probes once per beat.
-
-For every class and seed, a folder in the format of tests/cases is
-written under --out (leaves.hex, vtx.hex, tri.hex, cfg.hex, count.hex,
-blk.hex, size.hex, by tests/gen_cases.py's writer), with leaves.txt, one
-line per leaf: its bank loads, counted both ways ("probes": per beat;
-"codes": different codes of the leaf), from the model's own codes and
-hash, and model.txt, the cycle of each leaf's first beat at the dedup in
-the queue model below (predict()). index.txt lists the folders with the
-class figures.
-
-With --report, the runs' logs (run.log in each folder, from
-tb/throughput_tb.sv with +dump) are read back and one line per class is
-printed, with the conclusions; the exit status is 1 if a run failed or a
-class with at most four probes in every bank of every leaf ran slower
-than 4.000 cycles per leaf.
-"""
+"""Leaf classes for the throughput probe, by their load on the dedup banks."""
 
 from __future__ import annotations
 
