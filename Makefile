@@ -125,6 +125,11 @@ bench:
 ring-reset:
 	RING_RESET_OUT=$(BUILD)/ring_reset bash tools/ring_reset_test.sh
 
+# cycles per leaf against the dedup's bank loads (runs/19_throughput_probe.rst)
+.PHONY: throughput-probe
+throughput-probe:
+	THROUGHPUT_OUT=$(BUILD)/throughput bash tools/throughput_probe.sh
+
 bench-signoff:
 	$(SIGNOFF) run $(LEVEL_CONFIG) --only lock,design,bench,coverage,mutants -j 8 --out $(BUILD)/signoff/function
 

@@ -497,10 +497,15 @@ Flow control and ordering
 * A beat moves when valid and ready are both high. ``vtx_valid``,
   ``tri_valid`` and ``blk_valid`` must not fall, nor their data change,
   until the beat moves. Ready may fall at any time.
-* Without splits the block takes one leaf of four vertex beats and four
+* Without splits, and with at most four probes of a leaf in any bank of
+  the dedup, the block takes one leaf of four vertex beats and four
   triangle beats every four cycles, for as long as ``blk_ready`` stays
-  high and the output holds no backlog from an earlier stall. While a
-  backlog drains, the input may run slower.
+  high and the output holds no backlog from an earlier stall. A probe is
+  one different code in one vertex beat, so a code repeated in *k* beats
+  of a leaf counts *k* times, and the bank is bits 2:0 of the code's hash
+  address (`Vertex dedup`_). A stream whose leaves each make *P* > 4
+  probes in one bank takes *P* cycles a leaf, 16 at most. While a backlog
+  drains, the input may run slower.
 * Output order is input order, leaf by leaf. Back-pressure on
   ``blk_ready`` stops the input streams once the internal buffers are full
   and never changes the output.

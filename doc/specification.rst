@@ -494,8 +494,10 @@ The 2.0 RTL froze at ``fc829db``, the merge of the writer's registered
 ready: with it, placement after repair came within 5.2 ps of the period
 at SS (one packer macro's write enable), against the 41.7 ps (5%) that the
 plan allowed, and the routed layout met setup and hold
-(``runs/11_first_pass_833.rst``). No RTL file has changed since; a later
-change needs a reason from a report, a review or a failing test.
+(``runs/11_first_pass_833.rst``). Release 2.1 changes the RTL in one
+place, the gate on the ring stage's commit input (`Clocks, resets and
+modes`_), so that a commit on the edge at which the ring's reset register
+rises is ignored rather than left to the two synchronizers.
 
 A register stage in the lanes' multipliers, or a register in front of the
 lanes' fan-out, would each cost a cycle of latency and about 600
