@@ -227,21 +227,24 @@ equivalence: final
 # the sign-off command's lock check reads the locked files beside the
 # project, which hold the newest release's, so a 1.x rebuild reads them as
 # they stood at its release only where they are laid out that way.
-RELEASE ?= 2.0
+RELEASE ?= 2.1
 RELEASE_COMMIT_1.0 := 050819c
 RELEASE_COMMIT_1.1 := a4e2b50
 # 2.0's release run was made on c83863e; 8476750 has the same design,
 # flow and sign-off files and the figures that run recorded in
 # runs/signoff.csv, which the rebuild's record check compares with.
 RELEASE_COMMIT_2.0 := 8476750
+# 2.1's release run was made on bb8b113.
+RELEASE_COMMIT_2.1 := bb8b113
 RELEASE_TREE := $(BUILD)/release-$(RELEASE)
 RELEASE_TARGET_1.0 := signoff
 RELEASE_TARGET_1.1 := signoff
 RELEASE_TARGET_2.0 := signoff
+RELEASE_TARGET_2.1 := signoff
 
 .PHONY: release integration-abstract
 release:
-	@test -n "$(RELEASE_COMMIT_$(RELEASE))" || { echo "release: no release $(RELEASE) (1.0, 1.1 or 2.0)" >&2; exit 1; }
+	@test -n "$(RELEASE_COMMIT_$(RELEASE))" || { echo "release: no release $(RELEASE) (1.0, 1.1, 2.0 or 2.1)" >&2; exit 1; }
 	test -d $(RELEASE_TREE) || git -C $(PROJECT) worktree add --detach $(RELEASE_TREE) $(RELEASE_COMMIT_$(RELEASE))
 	$(MAKE) -C $(RELEASE_TREE) BUILD=$(RELEASE_TREE)/build $(RELEASE_TARGET_$(RELEASE))
 

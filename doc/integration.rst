@@ -6,6 +6,27 @@ one per graphics cluster. The port behaviour is in the interface document
 and the build in the specification; what follows is what the cluster
 around the block has to provide and what it gets.
 
+Release 2.1
+-----------
+
+Release 2.1 is release 2.0 with one change at the ring and a new layout,
+at the same 833 ps, in the same outline, with the same pins and abstract.
+What the integrator sees differently:
+
+* Around a ring reset the ring ignores a commit, and does not pass it on,
+  from the third ``ring_clk`` edge after ``ring_rst_n`` falls. 2.0 passed
+  a commit on that edge on, and whether the copy then applied it depended
+  on its synchronizers. Shifts and commits around a ring reset follow the
+  table in the interface's Resets section.
+* The netlist holds 2,415 of the platform's RVT hold buffers
+  (``HB1xp67`` to ``HB4xp67``), which the platform's don't-use list bars
+  for synthesis and repair. A cluster flow that re-sizes or checks the
+  block's netlist against that list must accept them.
+* The views' figures change with the layout. In 2.1 ``core_clk`` to
+  ``blk_valid`` reads 574.6, 409.1 and 314.3 ps at SS, TT and FF, and the
+  mean ``core_clk`` arrival early and late is 361.0 and 424.7 ps at SS,
+  259.9 and 304.3 ps at TT, 202.0 and 235.4 ps at FF.
+
 Release 2.0
 -----------
 
@@ -438,10 +459,9 @@ reason.
 The routed layout holds 0 SLVT cells; the layout report counts the cells
 of each flavour (``runs/vt_report.rst``).
 
-The next layout (``NEXT_LAYOUT=1``, not the release) differs in one
-respect: its tree stage frees the platform's four RVT hold buffers
-(``HB1xp67`` to ``HB4xp67``), which the platform's list bars, for its
-hold repair. Its final layout holds 2,267 of them.
+From release 2.1 the tree stage frees the platform's four RVT hold
+buffers (``HB1xp67`` to ``HB4xp67``), which the platform's list bars, for
+its hold repair. The 2.1 layout holds 2,415 of them.
 
 Estimates
 ---------

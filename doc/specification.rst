@@ -504,15 +504,16 @@ lanes' fan-out, would each cost a cycle of latency and about 600
 registers, and no run has asked for them. They stay the first options if
 the lanes lose their margin after routing at sign-off.
 
-The layout after 2.0 (``NEXT_LAYOUT=1``) has the same RTL and differs
-only in hold repair. The tree stage may use the platform's hold buffers,
-and it keeps the port buffers out of that repair, so that every port
-stays behind a plain buffer. The ECO stage sizes a port buffer up from
-85% of the slew limit on, because the router's extraction reads some
-nets lighter than sign-off's (run record 17). That layout has 5,467
-hold cells (438.4 um²) against 2.0's 7,510 (632.7 um²), setup +12.8 ps
-and hold +8.5 ps at sign-off, and it is signed off (run record 18), but
-2.0 stays the release.
+From release 2.1 the layout flow differs from 2.0's in hold repair and
+port-buffer sizing (``NEXT_LAYOUT=1``, the default). The tree stage may
+use the platform's hold buffers, and it keeps the port buffers out of
+that repair, so that every port stays behind a plain buffer. The ECO stage
+sizes a port buffer up from 85% of the slew limit on, because the
+router's extraction reads some nets lighter than sign-off's (run record
+17). On 2.0's RTL that flow gave 5,467 hold cells (438.4 um²) against
+2.0's 7,510 (632.7 um²) and was signed off (run record 18). The 2.1
+layout has 4,608 hold cells (362.2 um²), setup +23.1 ps and hold +9.5 ps
+at sign-off (run record 20).
 
 Memories
 --------

@@ -223,6 +223,26 @@ router's count of overflowed edges before its repair.
      - 0
      - 145,357
      - 26,276
+   * - ``20_release_2_1``, ``make signoff`` with 2.0's flow on 0eaaf7d, stopped
+     - 0eaaf7d
+     - final (GDS) with the ECO stage; sign-off electrical FAIL (one scan output buffer at 0.327 ns)
+     - +12.4 (flow's extraction)
+     - 0
+     - +12.6 (flow's extraction)
+     - not counted
+     - not checked
+     - 144,652
+     - not kept
+   * - ``20_release_2_1``, release run (``make signoff`` on bb8b113)
+     - 0eaaf7d
+     - final (GDS) with the ECO stage, sign-off PASS
+     - +23.1
+     - 0
+     - +9.5
+     - not counted
+     - 0
+     - 144,652
+     - 26,225
 
 Records: ``01_first_synthesis.rst`` (cell count per unit and the lane
 count), ``02_first_placement.rst``, ``03_placed_timing.rst``, ``04_placement_repair.rst``,
@@ -240,8 +260,11 @@ rebuilt from their release commits), ``16_next_layout.rst`` (the writer's
 skew step removed; the hold buffers under sign-off's electrical and slack
 checks), ``17_extraction.rst`` (the router's extraction against
 sign-off's on the release layout), ``18_next_layout_signoff.rst`` (a
-whole sign-off run of the next layout), ``vt_report.rst``. The sign-off command's recorded figures
+whole sign-off run of the next layout), ``19_throughput_probe.rst``
+(cycles per leaf against the dedup's bank loads),
+``20_release_2_1.rst`` (the ring's commit against a ring reset, and the
+2.1 release run), ``vt_report.rst``. The sign-off command's recorded figures
 are in ``signoff.csv``: ``lytham_tpk`` from the 1.0 release run and
 ``lytham_tpk_eco1`` from the first 1.1 release run, whose second one
 compared its figures with them; ``lytham_tpk_1200`` from the 2.0 release
-run.
+run, which the 2.1 release run compared its figures with.

@@ -35,3 +35,23 @@ The SLVT library is never loaded, and timing repair chose LVT for 35,905
 logic cells, 15.3% of the logic area. The scan flops and clock gates that
 the platform bars from synthesis are placed by the scan swap and the
 clock gate wrappers.
+
+Release 2.1
+-----------
+
+The same report on the final DEF of the 2.1 release run (``bb8b113``):
+
+.. code-block:: text
+
+   Standard cells by threshold flavour (count, um2)
+                RVT                 LVT                SLVT
+   logic     125305    21733.2    39243     4492.1        0        0.0
+   tap         6013      175.3        0        0.0        0        0.0
+   decap      66693    11347.8    14782     2279.6        0        0.0
+   filler     63925     1324.0    17677      359.2        0        0.0
+   LVT holds 17.1% of the logic area.
+   pass  vt: no SLVT instance
+
+The tree stage's hold repair there may also use the platform's RVT hold
+buffers (``HB1xp67`` to ``HB4xp67``), which the don't-use list above
+bars (``*xp*_ASAP7*``); 2,415 of them are placed.
