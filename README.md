@@ -101,10 +101,10 @@ DRC violation and no negative slack that the pending list does not name),
 the equivalence check of the final netlist against the RTL, the scan
 shift simulation and the four-state reset check of the final netlist.
 `.ci/run` installs what it needs and calls it. A rehearsal from a clean
-clone of `26cc957`, with an empty home folder and only the system paths,
-passed in 1,511 s (25 minutes) beside the 2.1 release run's last
-sign-off check, and its final DEF equalled the 2.1 release layout byte for
-byte.
+clone of `87be280`, with an empty home folder and only the system paths,
+passed in 1,486 s (25 minutes) alone on the machine, and its final DEF
+equalled the 2.1 release layout byte for byte (as did a rehearsal of
+`26cc957` beside the release run, in 1,511 s).
 
 The whole sign-off run and the project's own checks:
 
