@@ -25,12 +25,13 @@ repository.
 
 .. code-block:: sh
 
-   python3 tests/gen_cases.py            # writes every folder under tests/cases
+   python3 tests/gen_cases.py            # writes every folder under tests/cases and tests/own_cases
    python3 tests/gen_cases.py --check    # fails if a committed folder is out of date
    python3 -m pytest tests/test_model.py
 
 The generator uses fixed seeds, so it writes the same files on every run.
-It can also be given case names and an ``--out`` folder. The self-tests
+It can also be given case names, and ``--out`` and ``--own-out`` folders
+for the held and the own cases. The self-tests
 take about ten seconds.
 
 .. list-table:: Main entry points

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Writes the case folders under tests/cases from the reference model."""
+"""Writes the case folders under tests/cases and tests/own_cases from the reference model."""
 
 import argparse
 import math
@@ -1201,6 +1201,131 @@ def flip_case():
     return case
 
 
+# Own cases, beside the held ones
+
+ALIGNMENT_GAPS = [24, 25, 26, 31, 32, 33, 40, 47, 55, 56, 63, 64, 65, 80, 87, 95, 96, 97, 110, 127,
+                  128, 129, 135, 140, 143, 150, 151, 152, 159, 160, 161, 191, 192, 193, 200, 223,
+                  224, 225, 253]
+
+
+def f32_fields(sign, exponent, fraction):
+    """Binary32 pattern of sign, unbiased exponent and 23-bit fraction."""
+    require(-126 <= exponent <= 127, f"exponent {exponent} out of range")
+    return sign << 31 | (exponent + 127) << 23 | fraction
+
+
+def near_tie(rng, low_byte):
+    """Fraction whose significand over 256 lies 1/256 from a tie, below (0x7F) or above (0x81).
+
+    Under a reciprocal of 2 ** (15 - exponent) the product of a significand s
+    is s / 256, so a low byte of 0x7F rounds down and one more unit in the
+    last place rounds up, and a low byte of 0x81, less one unit, rounds up and
+    two units less rounds down. The top code is kept out, where both would
+    saturate to the same code.
+    """
+    return rng.randrange(0, 0x7FFF) << 8 | low_byte
+
+
+def alignment_case():
+    """Exponent gaps of 24 to 253 between a coordinate and the box minimum.
+
+    The quantizer's subtractor caps the alignment shift of the smaller
+    operand at 31 from bits 7:5 of the exponent gap. Every gap here sits
+    past the last that can change a truncated difference, so the difference
+    is the larger operand itself, or one unit in its last place below it,
+    and a shift that is not capped there moves it by a unit or more. Each
+    such difference is placed 1/256 of a code from a rounding point, so that
+    one unit more or less changes the code. Both orders of the operands
+    (the minimum far below a coordinate, or far above it in magnitude) meet
+    both operations (signs that differ, which add, and signs that agree,
+    which subtract), on every lane and axis.
+    """
+    rng = random.Random(0x5711)
+    case = Case("alignment", [tagged(0x0000A11E, 0, 0x38, 4), tagged(0x5EED1234, 3, 0x3A, 0)])
+    leaf_id = 0x0711000
+    gaps = ALIGNMENT_GAPS
+    low = -126 + max(gaps)
+
+    def exponent():
+        return rng.randrange(max(low, -112), 128)
+
+    def reciprocal(large):
+        return f32_fields(0, 15 - large, 0)
+
+    def small(sign, large, gap):
+        return f32_fields(sign, large - gap, rng.getrandbits(23))
+
+    def leaf(number, box_min, box_reciprocal, points):
+        ids = unique_ids(rng, len(points))
+        slots = [p + (ident,) for p, ident in zip(points, ids)]
+        triangles = [tuple(ids[v] for v in triangle) + (rng.getrandbits(3),)
+                     for triangle in covering_triangles(rng, list(range(len(points))))]
+        case.leaves.append(build_leaf(leaf_id + number, box_min, box_reciprocal, slots, triangles))
+
+    number = 0
+    # The minimum far above each coordinate in magnitude: x adds (a negative
+    # minimum, positive coordinates), y subtracts (both negative), and z has
+    # a small positive minimum far below positive coordinates.
+    for first in range(0, len(gaps), 16):
+        chosen = [gaps[(first + index) % len(gaps)] for index in range(16)]
+        large = [exponent() for _ in range(3)]
+        z_gap = gaps[(first // 16 * 7 + 5) % len(gaps)]
+        box_min = (f32_fields(1, large[0], near_tie(rng, 0x7F)),
+                   f32_fields(1, large[1], near_tie(rng, 0x81)),
+                   small(0, large[2], z_gap))
+        points = [(small(0, large[0], gap), small(1, large[1], gap),
+                   f32_fields(0, large[2], near_tie(rng, 0x81))) for gap in chosen]
+        leaf(number, box_min, tuple(reciprocal(e) for e in large), points)
+        number += 1
+    # Each coordinate far above the minimum, one gap a leaf: x adds (a small
+    # negative minimum), y subtracts (a small positive one), and z has a
+    # negative minimum far above small positive coordinates in magnitude.
+    for index, gap in enumerate(gaps):
+        large = [exponent() for _ in range(3)]
+        chosen = [gaps[(index * 5 + slot) % len(gaps)] for slot in range(16)]
+        box_min = (small(1, large[0], gap), small(0, large[1], gap),
+                   f32_fields(1, large[2], near_tie(rng, 0x7F)))
+        points = [(f32_fields(0, large[0], near_tie(rng, 0x7F)),
+                   f32_fields(0, large[1], near_tie(rng, 0x81)),
+                   small(0, large[2], z_gap)) for z_gap in chosen]
+        leaf(number, box_min, tuple(reciprocal(e) for e in large), points)
+        number += 1
+
+    def coverage(results):
+        reached = set()
+        for number in range(len(case.leaves)):
+            leaf = case_leaf(case, number)
+            for record in leaf.records:
+                for axis in range(3):
+                    x, minimum = record.coordinates[axis], leaf.box_min[axis]
+                    recip = leaf.box_reciprocal[axis]
+                    gap = abs(tpk.field_of(x, 23, 8) - tpk.field_of(minimum, 23, 8))
+                    order = "minimum" if tpk.field_of(minimum, 23, 8) > tpk.field_of(x, 23, 8) else "coordinate"
+                    operation = "add" if (x >> 31) != (minimum >> 31) else "subtract"
+                    difference = tpk.f32_value(x) - tpk.f32_value(minimum)
+                    require(difference > 0, f"leaf {number}: difference not positive")
+                    truncated = tpk.truncate_f32(difference)
+                    larger = abs(tpk.f32_value(minimum if order == "minimum" else x))
+                    unit = Fraction(2) ** (tpk.floor_log2(larger) - 23)
+                    require(truncated == (larger if operation == "add" else larger - unit),
+                            f"leaf {number}, axis {axis}: the smaller operand shows in the difference")
+                    scale = tpk.f32_value(recip)
+                    code = tpk.quantize(x, minimum, recip)
+                    # a misaligned operand adds to a sum and takes from a difference
+                    moved = truncated + unit if operation == "add" else truncated - unit
+                    require(min(tpk.CODE_MAX, math.floor(moved * scale + Fraction(1, 2))) != code,
+                            f"leaf {number}, axis {axis}: one unit does not change code {code}")
+                    reached.add((order, operation, gap))
+        wanted = {(order, operation, gap) for order in ("minimum", "coordinate")
+                  for operation in ("add", "subtract") for gap in gaps}
+        require(wanted <= reached, f"gaps not reached: {sorted(wanted - reached)}")
+    case.checks.append(coverage)
+    return case
+
+
+OWN_CASES = [alignment_case]
+
+
 # Writing
 
 CASES = [workload_case, splits_case, dedup_case, malformed_case, commits_case, edges_case, mixed_case,
@@ -1280,13 +1405,16 @@ def build_case(case):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--out", type=Path, default=ROOT / "tests" / "cases")
+    parser.add_argument("--out", type=Path, default=ROOT / "tests" / "cases",
+                        help="folder of the held cases")
+    parser.add_argument("--own-out", type=Path, default=ROOT / "tests" / "own_cases",
+                        help="folder of the own cases")
     parser.add_argument("--check", action="store_true",
                         help="compare with the folders on disk instead of writing them")
     parser.add_argument("cases", nargs="*", help="case names, all by default")
     arguments = parser.parse_args()
 
-    builders = [b for b in CASES if not arguments.cases or b.__name__[:-5] in arguments.cases]
+    builders = [b for b in CASES + OWN_CASES if not arguments.cases or b.__name__[:-5] in arguments.cases]
     if arguments.cases and len(builders) != len(arguments.cases):
         parser.error("unknown case name")
     stale = []
@@ -1303,7 +1431,7 @@ def main():
         except CaseError as error:
             print(f"FAIL {error}", file=sys.stderr)
             return 1
-        folder = arguments.out / case.name
+        folder = (arguments.own_out if builder in OWN_CASES else arguments.out) / case.name
         if arguments.check:
             for name, text in built.files.items():
                 path = folder / name

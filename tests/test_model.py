@@ -14,6 +14,8 @@ import tpk_model as tpk  # noqa: E402
 
 CASE_NAMES = ["workload", "splits", "dedup", "malformed", "commits", "edges", "mixed",
               "nomerge", "nomerge_workload", "flip"]
+OWN_CASE_NAMES = ["alignment"]
+CASE_FOLDERS = [("cases", name) for name in CASE_NAMES] + [("own_cases", name) for name in OWN_CASE_NAMES]
 UNIT_MIN = (0, 0, 0)
 UNIT_RECIPROCAL = (0x3F800000,) * 3
 
@@ -447,9 +449,9 @@ def read_hex(folder, name):
     return [int(line, 16) for line in lines[1:] if line and not line.startswith("//")]
 
 
-@pytest.mark.parametrize("name", CASE_NAMES)
-def test_case_folder_matches_model(name):
-    folder = ROOT / "tests" / "cases" / name
+@pytest.mark.parametrize("group, name", CASE_FOLDERS)
+def test_case_folder_matches_model(group, name):
+    folder = ROOT / "tests" / group / name
     size = read_hex(folder, "size.hex")[0]
     leaf_count, config_count = size >> 8, size & 0xFF
     vertex = [(word >> 512, word & ((1 << 512) - 1)) for word in read_hex(folder, "vtx.hex")]
