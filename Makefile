@@ -120,6 +120,14 @@ bench:
 	$(EXTRA_RUNS) | BENCH_OUT=$(BUILD)/bench_extra xargs -0 bash scripts/run_bench.sh
 	$(MAKE) ring-reset
 
+# the second bench's runs over the own cases (tests/own_cases), alone
+OWN_RUNS = $(EXTRA_RUNS) | python3 -c 'import sys; \
+  print("\0".join(run for run in sys.stdin.read().split("\0") if "case_dir=tests/own_cases" in run), end="")'
+
+.PHONY: own-cases
+own-cases:
+	$(OWN_RUNS) | BENCH_OUT=$(BUILD)/bench_own xargs -0 bash scripts/run_bench.sh
+
 # a commit against a ring reset, on each of the six ring_clk edges after
 # the pin falls (tb/ring_reset_tb.sv), beside the locked testbench
 ring-reset:
@@ -131,7 +139,7 @@ throughput-probe:
 	THROUGHPUT_OUT=$(BUILD)/throughput bash tools/throughput_probe.sh
 
 bench-signoff:
-	$(SIGNOFF) run $(LEVEL_CONFIG) --only lock,design,bench,coverage,mutants -j 8 --out $(BUILD)/signoff/function
+	$(SIGNOFF) run $(LEVEL_CONFIG) --only lock,design,bench,coverage,mutants,faults -j 8 --out $(BUILD)/signoff/function
 
 reset-x:
 	bash tools/reset_x_check.sh

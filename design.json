@@ -61,7 +61,8 @@
     ],
     "inc": [],
     "data": [
-      "tests/cases"
+      "tests/cases",
+      "tests/own_cases"
     ],
     "seconds": 40,
     "plusargs": [

@@ -22,7 +22,8 @@ committed = "views/lytham_tpk.lef"
 built = "$out/abstract/lytham_tpk.lef"
 
 # The sign-off bench takes twelve runs, so the four runs of format bit 2
-# (vertex merging off) stand as a second bench of the same top.
+# (vertex merging off) stand as a second bench of the same top, with a run
+# of the held bench over the own case of exponent gaps (tests/own_cases).
 [[extra_bench]]
 top = "tpk_tb"
 files = ["tb/tpk_tb.sv"]
@@ -32,7 +33,21 @@ plusargs = [
   "+test=nomerge_sustained",
   "+test=flip",
   "+test=flip +seed=2",
+  "+test=edges +case_dir=tests/own_cases +case=alignment",
 ]
+
+# The subtractor's shift cap, cut to bits 6:5 of the exponent gap for
+# either order of the operands: the held bench's twelve runs pass, and the
+# run over the own case of exponent gaps fails.
+[[fault]]
+patch = "tests/faults/fp_sub_behind_cap.patch"
+command = "make own-cases"
+says = "BENCH FAIL"
+
+[[fault]]
+patch = "tests/faults/fp_sub_ahead_cap.patch"
+command = "make own-cases"
+says = "BENCH FAIL"
 
 [[mode]]
 name = "func"
