@@ -1309,6 +1309,10 @@ def alignment_case():
                     unit = Fraction(2) ** (tpk.floor_log2(larger) - 23)
                     require(truncated == (larger if operation == "add" else larger - unit),
                             f"leaf {number}, axis {axis}: the smaller operand shows in the difference")
+                    # a subtraction shifted by 23 alone leaves a smaller significand of exactly 1 unseen
+                    smaller = x if order == "minimum" else minimum
+                    require(tpk.field_of(smaller, 0, 23) != 0,
+                            f"leaf {number}, axis {axis}: the smaller operand's fraction is zero")
                     scale = tpk.f32_value(recip)
                     code = tpk.quantize(x, minimum, recip)
                     # a misaligned operand adds to a sum and takes from a difference
