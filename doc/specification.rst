@@ -698,9 +698,22 @@ only because nothing merged (``nomerge``); a sustained workload with bit
 mid-traffic, on two seeds (``flip``). The sign-off command takes at most
 twelve runs in a bench, so the four run there as a second bench of the
 same top, which its coverage and mutant checks use and its bench check
-does not. ``make bench`` runs all sixteen. From release 2.0 the testbench
-and its cases are held as they stood at release 1.1, and the design
-meets them unchanged, with the bench's clock at 0.833 ns.
+does not. From release 2.0 the testbench and its cases are held as they
+stood at release 1.1, and the design meets them unchanged, with the
+bench's clock at 0.833 ns.
+
+A seventeenth run, in the second bench too, takes the held testbench's
+``edges`` run over an own case, ``alignment`` in ``tests/own_cases/``.
+Its leaves put each coordinate 24 to 253 binades from the box minimum,
+with either one the larger and with signs that differ or agree, and each
+difference next to a rounding point, so that a subtractor whose shift cap
+reads too few bits of the exponent gap changes codes at the ports. The
+held cases have no gap of 128 or more between a coordinate and a box
+minimum that are both normal, with a positive difference. Two faults in
+the sign-off configuration cut the cap to bits 6:5 of the gap, one for
+each order of the operands; with either, the held runs pass and this run
+fails (``make own-cases``; the run record "The subtractor's shift cap,
+and the own case of exponent gaps"). ``make bench`` runs all seventeen.
 
 A second testbench beside the held one, ``tb/ring_reset_tb.sv``, drives a
 ring reset against shifts and commits on each of the six ``ring_clk``
@@ -727,9 +740,8 @@ output under any sequence of inputs that the interface allows, including
 resets of the minimum length, commits at any cycle, scan shift with
 ``scan_en`` and ring resets, so no test can catch them; they were argued
 in release 1.x and the RTL around them is unchanged. Two can be seen at
-the ports but are not reached by the testbench, which from release 2.0
-is held as it stood at 1.1 and cannot gain a run. They are listed as
-misses.
+the ports but are not reached by the runs of the held testbench, which
+from release 2.0 stands as it was at 1.1. They are listed as misses.
 
 .. list-table::
    :header-rows: 1

@@ -263,7 +263,8 @@ sign-off's on the release layout), ``18_next_layout_signoff.rst`` (a
 whole sign-off run of the next layout), ``19_throughput_probe.rst``
 (cycles per leaf against the dedup's bank loads),
 ``20_release_2_1.rst`` (the ring's commit against a ring reset, and the
-2.1 release run), ``vt_report.rst``. The sign-off command's recorded figures
+2.1 release run), ``21_alignment_case.rst`` (the subtractor's shift cap
+and the own case of exponent gaps), ``vt_report.rst``. The sign-off command's recorded figures
 are in ``signoff.csv``: ``lytham_tpk`` from the 1.0 release run and
 ``lytham_tpk_eco1`` from the first 1.1 release run, whose second one
 compared its figures with them; ``lytham_tpk_1200`` from the 2.0 release

@@ -19,7 +19,7 @@ L-shaped outline. Main holds release 2.1, the 1.2 GHz speed grade of the
 | 1.0 | 1.1 GHz | `050819c` | `signoff/lytham_tpk.toml` at that commit | SIGNOFF PASS | `runs/07_closure.rst` |
 | 1.1 | 1.1 GHz | `a4e2b50` | `signoff/lytham_tpk_eco1.toml` at that commit | SIGNOFF PASS | `runs/09_eco_merge_off.rst` |
 | 2.0 | 1.2 GHz | `c83863e` | `signoff/lytham_tpk_1200.toml` at that commit | SIGNOFF PASS (29 passed) | `runs/14_release_2_0.rst` |
-| 2.1 | 1.2 GHz | `bb8b113` (main carries tests and documents since, no design, flow or sign-off change) | `signoff/lytham_tpk_1200.toml` | SIGNOFF PASS (30 passed) | `runs/20_release_2_1.rst` |
+| 2.1 | 1.2 GHz | `bb8b113` (main carries tests and documents since, and in the sign-off configuration one more run of the second bench and two planted faults; no design or flow change) | `signoff/lytham_tpk_1200.toml` | SIGNOFF PASS (30 passed) | `runs/20_release_2_1.rst` |
 
 `make release RELEASE=1.0` (or 1.1, 2.0, 2.1) rebuilds a release from its own
 commit in a worktree under `build/release-RELEASE/` and runs its `make
@@ -68,7 +68,7 @@ with. Release 1.1's figures are in its release notes.
 | Constraints | every port and endpoint constrained, exceptions with their reasons | pass: sdc 21 of 21, constrained 19 of 19 (141,600 timed endpoints), exceptions 3 of 3 (12 exceptions, each with its reason, 208 endpoints) | pass: sdc 21 of 21, constrained 19 of 19 (141,600 timed endpoints), exceptions 3 of 3 (12 exceptions, each with its reason, 208 endpoints) |
 | Hold cells | about 5,000 | 7,510 (3,429 behind the leaf input, 680 behind the scan inputs), `make closure-report`; over the plan. Three attempts are recorded: two early-clock trials (`runs/12_input_lead.rst`) and the platform's hold buffers (`runs/13_hold_buffers.rst`, 5,225 cells at +2.2 ps of setup, not in 2.0) | 4,608 (362.2 um²; 2,101 behind the leaf input, 634 behind the scan inputs; 2,415 of them the platform's hold buffers), `make closure-report`; within the plan |
 | Throughput without splits | one leaf every 4 cycles | 4.00 | 4.00; the interface states the condition in dedup bank probes (`runs/19_throughput_probe.rst`) |
-| Testbench | every run passes, under 40 s | 16 of 16 against the locked 1.1 bench at 0.833 ns | 16 of 16 against the locked 1.1 bench at 0.833 ns, and the ring-reset testbench, 4 of 4 runs (`make ring-reset`) |
+| Testbench | every run passes, under 40 s | 16 of 16 against the locked 1.1 bench at 0.833 ns | 16 of 16 against the locked 1.1 bench at 0.833 ns, and the ring-reset testbench, 4 of 4 runs (`make ring-reset`); on main a seventeenth run of the locked bench over an own case of exponent gaps, which fails with either planted fault of the subtractor's shift cap (`runs/21_alignment_case.rst`) |
 | Coverage | 90% of lines and branches | 99.9%, 99.9% | 99.9%, 99.9% |
 | Mutants | 85% (all), 70% (control) | 90% (27 of 30), 85% (17 of 20); survivors 17 and 107 visible at the ports (open items) | 90% (27 of 30), 85% (17 of 20); survivors 17 and 107 visible at the ports (open items) |
 | Gate-level bench | synthesized and final netlists | 24 of 24 | 24 of 24 |
@@ -92,7 +92,7 @@ The test command, which CI runs on every landing:
 
 It runs the reference model's self-tests, checks that the committed test
 cases are what the model writes, runs the sign-off command's lock, design,
-testbench, coverage and mutant checks for `lytham_tpk_1200`, the
+testbench, coverage, mutant and planted-fault checks for `lytham_tpk_1200`, the
 four-state reset check of the RTL, the ring-reset testbench, then the
 whole layout flow at full size
 to a routed GDS with its ECO stage, the floorplan check on the placed
@@ -101,10 +101,12 @@ DRC violation and no negative slack that the pending list does not name),
 the equivalence check of the final netlist against the RTL, the scan
 shift simulation and the four-state reset check of the final netlist.
 `.ci/run` installs what it needs and calls it. A rehearsal from a clean
-clone of `87be280`, with an empty home folder and only the system paths,
-passed in 1,486 s (25 minutes) alone on the machine, and its final DEF
-equalled the 2.1 release layout byte for byte (as did a rehearsal of
-`26cc957` beside the release run, in 1,511 s).
+clone of `c9ea665`, with an empty home folder and only the system paths,
+passed in 2,633 s (44 minutes) alone on a machine of 15 cores at 2.0 GHz,
+where the sign-off command's function and fault checks took 14 minutes
+and the layout flow 27; its final DEF equalled the 2.1 release layout
+byte for byte. Rehearsals of `87be280` and `26cc957` on the machine of the
+release run passed in 1,486 s and 1,511 s with the same DEF.
 
 The whole sign-off run and the project's own checks:
 
@@ -129,8 +131,9 @@ Other targets: `make synth`, `make place`, `make cts`, `make route`,
 and unit, at any stage), `make coverage`, `make scan-shift`, `make
 reset-x-netlist`, `make views-damage` (the views check on damaged
 copies), `make synth-units` (cell count per unit), `make bench` (all
-sixteen testbench runs without the sign-off command, and the ring-reset
-testbench), `make ring-reset`, `make throughput-probe` (cycles per leaf
+seventeen testbench runs without the sign-off command, and the ring-reset
+testbench), `make own-cases` (the runs over the own cases of
+`tests/own_cases/` alone), `make ring-reset`, `make throughput-probe` (cycles per leaf
 against the dedup's bank loads, `runs/19_throughput_probe.rst`), `make
 model`, `make
 outline` (the outline from the 1.0 freeze figures), `make release` and
@@ -158,7 +161,7 @@ command's timing is already the flat timing of the whole block.
 | `rtl/` | SystemVerilog, one module per file |
 | `model/` | bit-exact reference model |
 | `tb/` | self-checking testbench, ring-reset, throughput, scan shift and reset testbenches, simulation models of the macros, the pending list |
-| `tests/` | case generator, throughput probe generator, model self-tests and the generated cases |
+| `tests/` | case generator, throughput probe generator, model self-tests, the generated cases (held in `cases/`, own in `own_cases/`) and the planted faults (`faults/`) |
 | `constraints/` | SDC for the modes `func` and `shift` |
 | `flow/` | outline, floorplan, pins, power grid, scan, clock tree, port buffer, ECO and placement settings and scripts |
 | `views/` | the integration abstract (release 1.1's), which every layout must equal |
