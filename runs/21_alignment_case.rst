@@ -87,7 +87,6 @@ outside the project's folder, with an empty home and the system paths):
 
 .. code-block:: text
 
-   N/A   lock         there is no ../shared/lock, so nothing was compared
    PASS  design       14 of 14 items passed, 17 s
    PASS  bench        16 of 16 items passed, 96 s
    PASS  coverage     3 of 3 items passed, 109 s
@@ -99,6 +98,6 @@ The fault check's items read "the command exited with 2 and printed
 branches, and the mutant draw at 90% (27 of 30) over all modules and 85%
 (17 of 20) in control logic, with the same six survivors (16, 17 and 23;
 104, 106 and 107): none of them lies in the subtractor, and the new run
-catches none of them. The lock check compares only where the locked files
-lie beside the project, as in the project's own folder, where the earlier
-run of the same checks on the working tree passed it (3 of 3).
+catches none of them. The lock check had nothing to compare in the clone, which has
+no locked files beside it (not applicable); in the project's own folder an
+earlier run of the same checks on the working tree passed it (3 of 3).
