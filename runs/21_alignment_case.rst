@@ -69,11 +69,12 @@ checks were each seen to fail once on a bad input: rounding points moved
 (a low byte of 0x40) fail "one unit does not change code", a gap of 12
 fails "the smaller operand shows in the difference", smaller operands
 with a fraction of zero fail "the smaller operand's fraction is zero",
-and a gap left out fails "gaps not reached". ``make cases-check`` fails on a changed line of
-the committed folder.
+and a gap left out fails "gaps not reached". ``make cases-check`` fails
+on a changed line of the committed folder.
 
-On the unchanged RTL the run passes (``make own-cases``, 0.48 s of
-simulation). It stands in the sign-off configuration's second bench,
+On the unchanged RTL the run passes (``make own-cases`` on ``e330128``,
+0.10 s of simulation: 84 leaves sent, each of the 42 under each
+configuration, and 125 blocks checked). It stands in the sign-off configuration's second bench,
 which the coverage and mutant checks run, and the two faults stand as
 ``[[fault]]`` entries whose command is ``make own-cases``, so that the
 sign-off command's fault check plants each in a copy of the project and
